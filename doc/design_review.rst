@@ -1,0 +1,43 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it and reported faults they could show. A second reading of the plan added three cases (D1 to D3). Each row gives the failing case, its severity, the fix that went into the plan or the specification, and the test or run that covers it. The status of each cover is in the README table and the run records under ``runs/``.
+
+================ ======== ====================================================== ============================================================ ==============================================
+Finding          Severity Failing case                                           Fix                                                          Covered by
+================ ======== ====================================================== ============================================================ ==============================================
+R1               high     ``rst_core_n`` falls mid-beat. A plain two-flop        The core synchronizer asserts asynchronously (non-scan       bench runs ``reset_core`` and ``reset_both``
+                          synchronizer used synchronously clears the logic two   flops with asynchronous clear) and gates ``s_axis_tready``
+                          or three edges later, so up to three input beats are   and ``m_axis_tvalid``. The first beat after a core reset
+                          taken and lost.                                        is a header.
+R2               high     ``scan_en`` held at one value in every mode is         ``scan_en`` is held at 0 only in ``func``. The ``shift``     ``signoff`` timing in ``shift`` at both corners,
+                          rejected, and with SE at 1 the timer passes no edge    mode and the flow's SDC leave it free with input delays.     the scan shift simulation
+                          through an ICG, so shift hold on gated registers is
+                          never repaired.
+R3               high     CTS builds most of the clock trunk on M3 to M5, so     After CTS and before global routing every clock net above    trunk-layer script on the routed database
+                          the M6/M7 share of the trunk is 10 to 30% against      the last buffer level gets the M6 to M7 layer range.
+                          95%.
+R4               high     50 ps of SRAM hold at every corner on 1,198 inputs.    Skew is held over the flip-flops. SRAM clock pins have       skew and insertion script, fast-corner hold,
+                          Early SRAM clocks eat the skew budget, buffering       their own early window. Remaining hold buffers are counted.   cell count after routing
+                          costs about 3,600 cells.
+R5               medium   A register behind a clock gate keeps a stale value     Every clock-gate enable includes the reset and the           bench run ``reset_core`` (block after an
+                          through a reset or block-start clear.                  block-start clear.                                           aborted one), gate simulation, four-state run
+R6               medium   A configuration behind the last beat of a block        A header is taken only when every earlier block has sent     bench runs ``config`` and ``lengths``
+                          changes the settings of bytes still being coded, and   its status packet. The block ends at the configured length
+                          the block end is set twice.                            or an early ``tlast``, with status flags.
+R7               low      The raw resets are asynchronous inputs without a       ``set_max_delay`` of 1 ns with a false hold path and a       ``signoff`` checks constrained, exceptions
+                          bound or crossing entry.                               written reason, and a ``reset`` crossing entry per mode.     and crossings
+R8               low      The stated macro powers come on top of the fakeram     The documents state that the analysis is pessimistic by the  ``signoff`` power and ir
+                          Liberty clock energy, so the IR conditions were        Liberty part. Each SRAM clock is gated by its chip enable.
+                          misstated.
+D1               high     After the history wraps, a match pointer into the      Only lanes already filled in this pass are served from the   bench run ``wrap`` (match distances 8,189 to
+                          word still being gathered takes lanes that the         gathering register. The others are read from the memory,     8,192 bytes), model round trip against a
+                          gathering register does not hold yet, so encoder and   which holds the previous pass.                               plain 8 KB history
+                          decoder disagree.
+D2               medium   With a block length of 8, data packets A and B and     The engine takes a header of any packet only when every      bench run ``config`` (case ``config_behind``)
+                          then a configuration C arrive. C waits only for A,     block taken before it has sent its status packet, so B
+                          so B is coded with C's settings.                       is taken only after A ends and C only after B ends.
+D3               medium   The ring reset clears the ring synchronizer at once    The ring reset is synchronized on both edges by two plain    bench run ``reset_ring`` (each ring word is
+                          and gates ``ring_out`` asynchronously, so the running  flops. ``ring_out`` changes only after ``clk_ring`` edges,   zero or whole), ``signoff`` crossings
+                          neighbour can capture a torn word or go metastable.    and the minimum reset length covers the two stages.
+================ ======== ====================================================== ============================================================ ==============================================
