@@ -237,7 +237,7 @@ With ``b = c0 & 0xFF`` the byte just coded at position ``q = pos``:
 4. Match: if ``len > 0``, ``len = min(len + 1, 63)`` and ``ptr = ptr + 1``. Otherwise, if entry ``i = h[4][15:10]`` of the 64-entry position table is valid, ``ptr`` takes its value and ``len = 1``. Then entry ``i`` takes ``pos & 8191`` and is valid, whichever branch was taken.
 5. If ``len > 0``, ``pb`` is read at ``r = ptr & 8191``. Lane ``r & 3`` of the gathering register serves it when ``r >> 2`` is the word being gathered (``pos >> 2`` modulo 2048) and ``(r & 3) < (pos & 3)``. Otherwise word ``r >> 2`` is read from the history memory and decoded. Each such read of a corrected word counts once in the status, and each read of an uncorrectable one counts once and sets ``len = 0``.
 
-All positions are modulo 8192. The gathering register alone holds the bytes of a word not yet written, and only the lanes already filled in this pass of the history are taken from it. A lane not yet filled is read from the memory, which holds the byte of the previous pass (8,192 bytes earlier).
+The byte boundary after the last byte of a block is carried out in full. Its history write takes an armed injection mask, and its predicted-word read counts in the status. All positions are modulo 8192. The gathering register alone holds the bytes of a word not yet written, and only the lanes already filled in this pass of the history are taken from it. A lane not yet filled is read from the memory, which holds the byte of the previous pass (8,192 bytes earlier).
 
 The history memory is not cleared between blocks. The position table is cleared, so that a block reads only bytes that it wrote itself.
 
@@ -291,7 +291,7 @@ At a nibble boundary four cycles go ahead of cycle 1: write-back of the old word
 
 Two bypasses keep the loop exact. A state-map entry read in cycle 2 can be the one whose update is written in cycle 4, and a weight set read in cycle 2 can be the one whose update is written in cycle 7. In both cases the read data is replaced by the update.
 
-The sequencer starts a bit only when its byte is in the input buffer and the output buffer has room for every byte that the bit can release (four, plus the flush byte at the end of a block). Back-pressure therefore stops the engine between bits, never inside one.
+The sequencer starts a bit only when its byte is in the input buffer and the output buffer has room for every byte that the bits in flight can release. Frames run back to back, so a bit starts while the bytes of the bit before it are still on their way. The room is therefore that of two bits and the flush byte (nine bytes). Back-pressure therefore stops the engine between bits, never inside one.
 
 The bench figure ``byte_cycles`` is the number of ``clk_core`` cycles from the first data beat accepted to the last beat of the data packet sent, divided by the block length, for a 4 KB block with ``m_axis_tready`` held high. Its limit is 82.
 

@@ -1,0 +1,38 @@
+// Wrapper of the 256x256 SRAM macro with its clock gated by the chip enable.
+module cm_sram_256x256 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic ce_func;
+  logic we_func;
+  logic gated_clk;
+
+  // Shifting never reaches the array
+  assign ce_func = ce & ~scan_en;
+  assign we_func = we & ~scan_en;
+
+  // The macro sees edges only when it is accessed, so rd_out holds between
+  // accesses and the clock energy of idle cycles is saved.
+  cm_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce_func),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  fakeram7_256x256 u_macro (
+    .clk     (gated_clk),
+    .ce_in   (ce_func),
+    .we_in   (we_func),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
