@@ -97,6 +97,7 @@ module cm_apm (
   logic signed [16:0] difference;
   logic        [15:0] updated;
   logic        [11:0] position;
+  logic               above_last;
   logic        [4:0]  low;
   logic        [6:0]  weight;
   logic        [3:0]  even_pair;
@@ -160,16 +161,9 @@ module cm_apm (
   assign position = {~mix[11], mix[10:0]};
 
   // Mix clamped at 1919, the end of the last segment
-
-  always_comb begin
-    if (position[11:7] == 5'd31) begin
-      low = 5'd30;
-      weight = 7'd127;
-    end else begin
-      low = position[11:7];
-      weight = position[6:0];
-    end
-  end
+  assign above_last = position[11:7] == 5'd31;
+  assign low = above_last ? 5'd30 : position[11:7];
+  assign weight = above_last ? 7'd127 : position[6:0];
 
   assign even_pair = low[4:1] + 4'(low[0]);
   assign near = low + 5'(weight[6]);

@@ -256,6 +256,7 @@ module cm_mixer #(
     logic [28:0] rows [UPDATE_ROWS];
     logic [10:0] delta;
     logic [16:0] sum;
+    logic        overflow;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -308,13 +309,8 @@ module cm_mixer #(
 
     // Saturating add of the weight step
     assign sum = {weight_q[i][15], weight_q[i]} + {{6{delta_q[i][10]}}, delta_q[i]};
-    always_comb begin
-      if (sum[16] != sum[15]) begin
-        weight_new[i] = {sum[16], {15{~sum[16]}}};
-      end else begin
-        weight_new[i] = sum[15:0];
-      end
-    end
+    assign overflow = sum[16] != sum[15];
+    assign weight_new[i] = overflow ? {sum[16], {15{~sum[16]}}} : sum[15:0];
   end
 
   for (genvar i = N; i < LANES; i++) begin : g_unused
