@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it and reported faults they could show. A second reading of the plan added three cases (D1 to D3). Each row gives the failing case, its severity, the fix that went into the plan or the specification, and the test or run that covers it. The status of each cover is in the README table and the run records under ``runs/``.
+The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it and reported faults they could show. A second reading of the plan added three cases (D1 to D3), and the first detailed route added D4. Each row gives the failing case, its severity, the fix that went into the plan or the specification, and the test or run that covers it. The status of each cover is in the README table and the run records under ``runs/``.
 
 ================ ======== ====================================================== ============================================================ ==============================================
 Finding          Severity Failing case                                           Fix                                                          Covered by
@@ -40,4 +40,8 @@ D2               medium   With a block length of 8, data packets A and B and    
 D3               medium   The ring reset clears the ring synchronizer at once    The ring reset is synchronized on both edges by two plain    bench run ``reset_ring`` (each ring word is
                           and gates ``ring_out`` asynchronously, so the running  flops. ``ring_out`` changes only after ``clk_ring`` edges,   zero or whole), ``signoff`` crossings
                           neighbour can capture a torn word or go metastable.    and the minimum reset length covers the two stages.
+D4               high     The history memory turned R90 along the north edge     The history stands upright east of the south row, and its    run record of the first detailed route, floorplan
+                          has no pin access point (DRT-0073 on its first pin     166.6 um length sets the core height of the 2:1 outline.     check in CI, ``signoff`` routing
+                          at every position tried), and a real process does not  Starting utilization falls from 52% to about 37%, which
+                          turn a memory either.                                  stays open as a missed target.
 ================ ======== ====================================================== ============================================================ ==============================================

@@ -320,6 +320,8 @@ There are two modes. In ``func``, ``scan_en`` is 0. In ``shift`` both clocks run
 Floorplan and clocking
 ----------------------
 
-The die is a 2:1 rectangle, long side east-west, sized for 52% starting utilization (cell area of the netlist read at floorplan, scan flops included, plus macro area, over the core area). The three 256x256 tables, the weight memory and the five 256x32 memories form a south row flush with the south edge, with 16 to 18 um channels facing their pins. The history memory lies along the north edge in its R90 orientation with its pins facing south. The control and datapath logic fills the north band, with the stream logic under its pins in the north-west. The ring enters on the west edge and leaves on the east edge within the height of the south row, and its 288 wires cross on M6 over the macro row. M8 and M9 carry only power.
+The die is a 2:1 rectangle, long side east-west. The plan sized it for 52% starting utilization (cell area of the netlist read at floorplan, scan flops included, plus macro area, over the core area), which gives a core of about 283 x 141 um, and turned the 166.6 um history memory R90 along the north edge. The first detailed route found no access point on the turned memory's pins, and a memory is not turned in a real process either. The history therefore stands upright, and its length sets the core height: the core is 2:1 at about 334 x 167 um, and the starting utilization falls to about 37%.
+
+The three 256x256 tables, the weight memory and the five 256x32 memories form a south row flush with the south edge, with 16 to 18 um channels facing their pins. The history memory stands east of the row, flush with the south edge, with its pins facing west to the match logic. The control and datapath logic fills the band above the south row, with the stream logic under its pins in the north-west. The ring enters on the west edge and leaves on the east edge within the height of the south row, and its 288 wires cross on M6 over the macros. M8 and M9 carry only power.
 
 ``clk_core`` has its root at its north pin near the middle. The tree is balanced over the flip-flops, gated branches included, to 80 ps of skew and 350 ps of insertion delay. The SRAM clock pins hang on the register tree early of the flop mean by a stated offset. ``clk_ring`` has its root at its north pin with a trunk on M7 to the middle of the south row and M6 to the two ring columns. Every clock net from a root to the inputs of the last buffer level is routed on M6 and M7. Clock pins see at most 60 ps of transition, data pins 120 ps.

@@ -33,7 +33,7 @@ SOUTH_ROW = [
     (["u_sm4/u_table/u_macro"], "R0", CHANNEL),
 ]
 HISTORY = "u_match/u_history/u_macro"
-PIN_SIDE = {"MY": "east", "R0": "west", "R90": "south"}
+PIN_SIDE = {"MY": "east", "R0": "west"}
 
 log = []
 
@@ -138,21 +138,21 @@ def size(name):
 
 south_width = sum(space + size(stack[0])[0] for stack, orient, space in SOUTH_ROW) + HALO + RING_COLUMN
 south_height = max((len(stack) - 1) * STACK_STEP + size(stack[-1])[1] for stack, orient, space in SOUTH_ROW)
-history_depth, history_length = size(HISTORY)  # turned R90
-least_height = south_height + HALO + NORTH_BAND_MIN + HALO + history_depth
-least_width = max(south_width, history_length + HALO, 2 * least_height)
+history_width, history_length = size(HISTORY)  # upright
+least_height = max(history_length, south_height + HALO + NORTH_BAND_MIN)
+least_width = south_width + CHANNEL + history_width + HALO + RING_COLUMN
 planned_height = height
-if 2 * height < least_width:
-    height = math.ceil(least_width / 2 / row_height) * row_height
+if height < least_height or 2 * height < least_width:
+    height = math.ceil(max(least_height, least_width / 2) / row_height) * row_height
 width = 2 * height
 utilization = (scan_area + macro_area) / (width * height)
 
 say(f"cells {cells}, cell area {cell_area:.1f} um2, {scan_flops} flops to scan (+{scan_flops * scan_growth:.1f} um2)")
 say(f"macro area {macro_area:.1f} um2")
-say(f"south row needs {south_width:.2f} x {south_height:.2f} um, history {history_length:.2f} x {history_depth:.2f} um")
+say(f"south row needs {south_width:.2f} x {south_height:.2f} um, history {history_width:.2f} x {history_length:.2f} um upright")
 say(f"core at {UTILIZATION:.0%}: {2 * planned_height:.2f} x {planned_height:.2f} um")
 if height != planned_height:
-    say(f"core widened to {width:.2f} x {height:.2f} um for the south row and the north band")
+    say(f"core raised to {width:.2f} x {height:.2f} um, because the upright history sets the height")
 say(f"core {width:.2f} x {height:.2f} um, starting utilization {utilization:.1%}")
 
 core_x0 = SIDE_MARGIN
@@ -210,15 +210,15 @@ if x + HALO + RING_COLUMN > core_x1 + 1e-6:
     fail(f"south row ends at {x - core_x0:.2f} um, past the ring column")
 
 # HISTORY
-# R90 puts the pins on the south face. Its north edge stays on the row grid, and it moves west
-# until the pins lie on M5 tracks, which reach them from above.
-top = to_dbu(core_y0) + math.floor(to_dbu(height - history_depth) / site.getHeight()) * site.getHeight()
-place(HISTORY, "R90", to_dbu(core_x1 - history_length), top)
-box = pin_box(macros[HISTORY])
-center = (box.xMin() + box.xMax()) // 2
-shift = center - track_below(tracks("M5", "x"), center)
-place(HISTORY, "R90", to_dbu(core_x1 - history_length) - shift, top)
+# The history stands upright, flush with the south edge and east of the south row, with its pins
+# facing west to the match logic and the ring's exit column east of it. Turned R90 it had no pin
+# access at all, since its M4 pins then face a preferred direction that leaves no way out.
+history_x = core_x1 - RING_COLUMN - HALO - history_width
+history_x_dbu = to_dbu(core_x0) + math.floor(to_dbu(history_x - core_x0) / site.getWidth()) * site.getWidth()
+place(HISTORY, "R0", history_x_dbu, to_dbu(core_y0))
 placed.append(HISTORY)
+if um(history_x_dbu) - x < CHANNEL + HALO - 1e-6:
+    fail(f"only {um(history_x_dbu) - x:.2f} um between the south row and the history")
 
 # CHECKS
 core = block.getCoreArea()

@@ -26,18 +26,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# UPRIGHT MACROS
-# Their M4 supply stripes run east-west, so the core's M5 straps cross them.
-define_pdn_grid -name upright -macro -cells {fakeram7_256x256 fakeram_256x128 fakeram7_256x32} -orient {R0 MY} -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_connect -grid upright -layers {M4 M5}
-
-# HISTORY
-# Turned R90, its M4 supply stripes run north-south under the M5 straps, so M6 straps cross them.
-# The M6 straps run parallel to M8 and reach the mesh through stacked vias to the M9 straps.
-define_pdn_grid -name history -macro -cells fakeram7_2048x39 -orient R90 -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_stripe -grid history -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
-add_pdn_connect -grid history -layers {M4 M6}
-add_pdn_connect -grid history -layers {M6 M9} -cut_pitch 0.114
+# MACROS
+# Every macro stands upright, so its M4 supply stripes run east-west and the core's M5 straps cross them.
+define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_2048x39} -orient {R0 MY} -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
