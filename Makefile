@@ -1,0 +1,56 @@
+# Cangas-CM build: RTL checks, flow stages, sign-off and hand-off views.
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/cangas_cm.toml
+MIXER_INPUTS ?= 8
+
+.PHONY: all ci test cases model-test bench signoff signoff-run views clean
+
+all: views
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases
+
+model-test:
+	$(PYTHON) model/selftest.py
+
+# RTL CHECKS
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
+
+# CI: RTL checks, then the flow through global placement
+.PHONY: ci-flow ci-place ci-early
+ci: test ci-flow
+
+ci-flow: ci-place ci-early
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_DIR)/4_1_legal.odb
+
+ci-place: grade $(FLOW_DIR)/3_scan.odb
+	$(OPENROAD) flow/ci_place.tcl > $(FLOW_DIR)/logs/4_1_ci_place.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/4_1_ci_place.log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\].*not found" $(FLOW_DIR)/logs/4_1_ci_place.log \
+	  || { echo "a constraint matches nothing"; exit 1; }
+	@grep "CI PLACE PASS" $(FLOW_DIR)/logs/4_1_ci_place.log
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_legal.odb --out build/signoff/early
+
+# SIGN-OFF
+signoff: final check-own signoff-run
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/cangas_cm
+
+clean:
+	rm -rf build/flow build/signoff build/grade

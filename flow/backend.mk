@@ -1,0 +1,53 @@
+FLOW_DIR ?= build/flow
+FLOW_SDC ?= constraints/flow.sdc
+FUNC_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad -exit -no_init -threads 4
+OPENROAD_PYTHON ?= openroad -python -exit -threads 4
+KLAYOUT ?= klayout
+FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
+PLACE_DENSITY ?= 0.55
+HOLD_MARGIN ?= 15
+SRAM_CLOCK_OFFSET ?= 70
+
+export FLOW_DIR FLOW_SDC FUNC_SDC FLOW_THREADS ROUTE_THREADS PLACE_DENSITY HOLD_MARGIN SRAM_CLOCK_OFFSET
+
+BACKEND_COMMON := flow/corners.tcl $(FLOW_SDC) $(FUNC_SDC) build/grade/grade.tcl
+LOG_DIR := $(FLOW_DIR)/logs
+
+.PHONY: scan place cts route eco final views
+
+scan: $(FLOW_DIR)/3_scan.odb
+place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
+final: $(FLOW_DIR)/final/cangas_cm.gds
+views: $(FLOW_DIR)/views/cangas_cm_slow.lib $(FLOW_DIR)/views/cangas_cm_fast.lib
+
+# STAGES
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_pdn.odb flow/scan.py
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD_PYTHON) flow/scan.py $< $@ $(FLOW_DIR)/scan_chains.txt > $(LOG_DIR)/3_scan.log 2>&1
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl $(BACKEND_COMMON)
+	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/4_place.log 2>&1
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/5_cts.log 2>&1
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)
+	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(BACKEND_COMMON)
+	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco.log 2>&1
+
+$(FLOW_DIR)/final/cangas_cm.odb: $(FLOW_DIR)/7_eco.odb flow/final.tcl $(BACKEND_COMMON)
+	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1
+
+$(FLOW_DIR)/final/cangas_cm.gds: $(FLOW_DIR)/final/cangas_cm.odb flow/gds.py
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_DIR)/final/cangas_cm.def -rd gds_file=$@ \
+	  -rd png_file=$(FLOW_DIR)/final/cangas_cm.png -rd top=cangas_cm -r flow/gds.py > $(LOG_DIR)/8_gds.log 2>&1
+
+$(FLOW_DIR)/views/cangas_cm_%.lib: $(FLOW_DIR)/final/cangas_cm.odb flow/views.tcl $(BACKEND_COMMON)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOG_DIR)/9_views_$*.log 2>&1

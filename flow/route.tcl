@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+read_design $flow_dir/5_cts.odb
+read_constraints
+set_wire_parasitics
+
+# GLOBAL ROUTING
+# M8 and M9 carry power only. Clock nets above the last buffer level take the trunk layers.
+set_routing_layers -signal M2-M7 -clock [join $grade_trunk_layers -]
+
+# The lower layers lose more capacity to pin access and the power rails, so they are derated
+# most, which also keeps detailed routing short.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+global_route \
+  -congestion_report_file $report_dir/6_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+stage_figures 6_1_global_route
+
+# REPAIR ON ROUTED PARASITICS
+# Nets that repair or legalization touch are routed again incrementally.
+global_route -start_incremental
+set_dont_use *_ASAP7_75t_SL
+repair_design
+limit_slvt
+repair_timing -setup -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+recover_slvt
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
+estimate_parasitics -global_routing
+stage_figures 6_2_global_route_repair
+write_db $flow_dir/6_1_global_route.odb
+
+# ANTENNAS
+# The kit has no antenna rules, so this round only proves that.
+repair_antennas
+check_antennas -report_file $report_dir/6_antennas.rpt
+
+# DETAILED ROUTING
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $report_dir/6_route_drc.rpt \
+  -verbose 1
+set_thread_count $::env(FLOW_THREADS)
+puts "router violations [detailed_route_num_drvs]"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+write_db $flow_dir/6_route.odb
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches from the database, so it follows the write.
+read_extracted_parasitics $flow_dir/6_route.spef
+stage_figures 6_route
