@@ -240,6 +240,15 @@ def build_cases():
 
     case("backpressure", "first 1 KB of the workload, run with output back-pressure",
          data_packet(workload[:1024]))
+
+    # Fast state maps and the largest mixer rate drive the probabilities to the ends of their
+    # range and the weight updates to their largest steps, with rare surprises in a long run.
+    random = Random(77)
+    skewed = [0x00 if random.below(40) else 0xFF for _ in range(500)]
+    skewed += [0x55] * 100 + [0xAA if random.below(9) else 0x5A for _ in range(300)]
+    extreme = config_with(mixer_rate=15, sm_limit=1, apm_rate=1, length_m1=899)
+    case("saturate", "extreme rates on skewed data: probabilities and weight steps at the ends of their range",
+         config_packet(extreme, 2) + data_packet(skewed))
     return cases
 
 

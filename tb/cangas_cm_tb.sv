@@ -871,6 +871,8 @@ module cangas_cm_tb;
   task automatic test_errors();
     use_sink(READY_RANDOM, 80);
     play_case("errors");
+    use_sink(READY_ALWAYS, 100);
+    play_case("saturate");
   endtask
 
   task automatic test_wrap();
