@@ -59,7 +59,7 @@ in.hex   76 bits    ``[75:73]`` 0, ``[72]`` tlast, ``[71:64]`` tkeep, ``[63:0]``
 out.hex  40 bits    ``[39:38]`` 0, ``[37]`` tuser, ``[36]`` tlast, ``[35:32]`` tkeep, ``[31:0]`` tdata, end marker ``C000000000``
 ======== ========== ============================================================================
 
-Header and configuration beats carry tkeep 0xFF, as do all but the last beat of a data packet. In the last beat of a data packet the bytes outside tkeep are written as zero. The specification does not fix them, so the testbench must compare only the bytes that tkeep marks.
+Header and configuration beats carry tkeep 0xFF, as do all but the last beat of a data packet. In the last beat of a data packet the bytes outside tkeep are written as zero. The specification makes them zero, and the testbench compares only the bytes that tkeep marks.
 
 ``index.txt`` has one line a case: name, input beats, output beats, bytes coded, ``MIXER_INPUTS`` and purpose. The figures below are for 8 mixer inputs.
 
@@ -74,6 +74,7 @@ errors         3      600      345       90         99          injected single 
 wrap           1      8400     172       1054       47          match distances of 8189 to 8192 bytes
 after_reset    1      50       47        8          16          block sent after each reset
 backpressure   1      1024     474       129        123         the first 1 KB of the workload
+saturate       1      900      77        117        24          extreme rates on skewed data
 ============== ====== ======== ========= ========== =========== ==============================================
 
 The cases code 15,564 bytes in all, which is about 1.25 million ``clk_core`` cycles at 80 cycles a byte.
@@ -101,6 +102,9 @@ after_reset
 
 backpressure
   The first 1024 bytes of the workload. The stream is the same whatever the back-pressure.
+
+saturate
+  A configuration with mixer rate 15, state-map limit 1 and APM rate 1, and a 900-byte block: 500 bytes of 0x00 with one 0xFF in about forty, 100 bytes of 0x55, and 300 bytes of 0xAA with one 0x5A in about nine. The fast maps drive the probabilities to the ends of their range, and the surprises give the mixer its largest updates.
 
 Trace
 -----

@@ -138,7 +138,7 @@ The hash ``a`` in use (``h[k]`` for the first nibble of a byte, ``g[k]`` for the
 1. If slot 0's check byte equals the check, slot 0 is used, else if slot 1's does, slot 1 is used.
 2. Otherwise the slot with the smaller priority is replaced, slot 0 on a tie. The priority of a slot is ``n0 + n1`` of its node-1 state. The replaced slot gets the check byte and 15 states of 0.
 
-The selected slot stays in flops (``W[k]``) while its nibble is coded. The whole word, with the updated slot, is written back to the same address before the next word is read.
+The selected slot stays in flops (``W[k]``) while its nibble is coded. The whole word, with the updated slot, is written back to the same address before the next word is read. The other slot of the word is taken from the memory's read data, which the wrapper holds because the macro sees no clock edge between the read and the write-back.
 
 Probability inputs
 ~~~~~~~~~~~~~~~~~~

@@ -32,6 +32,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
