@@ -16,14 +16,15 @@ cases:
 	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases
 
 model-test:
-	$(PYTHON) model/selftest.py
+	$(PYTHON) model/cangas_decoder.py --quick
+	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases --check
 
 # RTL CHECKS
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 include flow/flow.mk
 -include flow/backend.mk
@@ -31,7 +32,7 @@ include flow/flow.mk
 
 # CI: RTL checks, then the flow through global placement
 .PHONY: ci-flow ci-place ci-early
-ci: test ci-flow
+ci: model-test test ci-flow
 
 ci-flow: ci-place ci-early
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_DIR)/4_1_legal.odb

@@ -52,7 +52,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | `signoff run signoff/cangas_cm.toml --only lock,design,bench,mutants` |
+| `make test` | `signoff run signoff/cangas_cm.toml --only lock,design,bench,coverage,mutants` |
 | `make ci` | the test command of CI: `make test`, then the flow through global placement, `signoff --early` on the placed database and the floorplan and scan check |
 | `make route`, `make final`, `make views` | the back end to a routed database, GDS and the hand-off views |
 | `make check-own` | the project's own checks on the final layout |
