@@ -97,8 +97,13 @@ proc recover_slvt {} {
   }
 }
 
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each Vt needs fill of its own implant beside it
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # WIRE PARASITICS
 # Trunk nets are routed on M6 and M7, which the clock estimate follows; the

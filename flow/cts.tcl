@@ -48,20 +48,19 @@ foreach entry $sram_gates {
 
 # CLOCK TREES
 # Branches are buffered every 40 um, because a leaf level strung along a ring column from one
-# distant buffer reached 200 ps of slew. Leaf clusters stay small for the 60 ps limit, and
-# the wire repair works to the clock limit rather than the data one.
+# distant buffer reached 200 ps of slew. Smaller leaf clusters and a 50 um wire repair met
+# the 60 ps limit everywhere but spread the flops' arrivals over 139 ps, so neither is used.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
   -sink_clustering_max_diameter 40 \
   -distance_between_buffers 40 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 50
+repair_clock_nets
 
 # SRAM CLOCK TAPS
 # A gate hangs on the path from its nearest tree buffer back to the clk_core root, at the

@@ -49,6 +49,7 @@ detailed_route \
   -verbose 1
 set_thread_count $::env(FLOW_THREADS)
 puts "router violations [detailed_route_num_drvs]"
+write_db $flow_dir/6_2_detail_route.odb
 
 # FILL
 filler_placement $fill_cells

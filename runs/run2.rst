@@ -1,7 +1,7 @@
 Run 2: upright history memory
 =============================
 
-Run 2 takes the RTL of commit a951f15 through the floorplan with the history memory upright (commit d4dc2ff), scan insertion, placement, clock trees, global routing and detailed routing. Its database folder was ``build/fp2``.
+Run 2 takes the RTL of commit a951f15 through the floorplan with the history memory upright (commit d4dc2ff), scan insertion, placement, clock trees, global routing and into detailed routing, where it was stopped. Its database folder was ``build/fp2``.
 
 Floorplan
 ---------
@@ -30,7 +30,13 @@ The clock report of the tree stage gives 421 ps of latency at the slowest clk_co
 Detailed routing
 ----------------
 
-Pin access passed on every pin, the history memory included. The first iteration of the router ended with 5,386 violations, the usual count before the repair iterations. Its end is recorded below once the run completes.
+Pin access passed on every pin, the history memory included. The first iteration ended with 5,386 violations, and the second had reached 20% with 10,891 when the kernel stopped the router for lack of memory::
+
+    Completing 20% with 10891 violations.
+    elapsed time = 00:06:47, memory = 26220.16 (MB).
+    Out of memory: Killed process 30567 (openroad.bin) total-vm:28740404kB, anon-rss:27968812kB
+
+The router held 26 GB on 8 threads while another routing session of 20 GB ran on the same 48 GB machine. The run gives no routed database, GDS or DRC count. It is to be run again alone: at 26 GB the router cannot share the machine with a second routing session.
 
 What we would fix next
 ----------------------

@@ -153,6 +153,7 @@ proc measure {mode corner} {
       continue
     }
     set flop_arrivals {}
+    set flop_pins {}
     set macro_arrivals {}
     foreach sink $sinks {
       lassign $sink pin kind
@@ -162,6 +163,7 @@ proc measure {mode corner} {
       }
       if {$kind eq "flop"} {
         lappend flop_arrivals $arrival
+        lappend flop_pins [list $arrival [get_full_name $pin]]
       } else {
         lappend macro_arrivals [list [get_full_name $pin] $arrival]
       }
@@ -172,8 +174,9 @@ proc measure {mode corner} {
     set earliest [tcl::mathfunc::min {*}$flop_arrivals]
     set latest [tcl::mathfunc::max {*}$flop_arrivals]
     set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-    puts [format "TREE %s %s flops %d earliest %.1f latest %.1f mean %.1f" $mode $corner \
-      [llength $flop_arrivals] $earliest $latest $mean]
+    set flop_pins [lsort -real -index 0 $flop_pins]
+    puts [format "TREE %s %s flops %d earliest %.1f latest %.1f mean %.1f from %s to %s" $mode $corner \
+      [llength $flop_arrivals] $earliest $latest $mean [lindex $flop_pins 0 1] [lindex $flop_pins end 1]]
     foreach entry $macro_arrivals {
       lassign $entry name arrival
       puts [format "SRAM %s %s %s arrival %.1f early %.1f" $mode $corner $name $arrival [expr {$mean - $arrival}]]
@@ -277,5 +280,6 @@ if {[llength $failures]} {
   puts "check_clocks: FAIL, [llength $failures] misses"
   exit 1
 }
-puts "check_clocks: PASS, slew under $transition_limit_ps ps, skew under $skew_limit_ps ps, insertion under $insertion_limit_ps ps, SRAM clocks within $offset +- $sram_window_ps ps early"
+set basis [expr {$spef_pattern eq "placement" ? " (parasitics estimated from placement)" : ""}]
+puts "check_clocks: PASS, slew under $transition_limit_ps ps, skew under $skew_limit_ps ps, insertion under $insertion_limit_ps ps, SRAM clocks within $offset +- $sram_window_ps ps early$basis"
 exit 0

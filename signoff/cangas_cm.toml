@@ -73,3 +73,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched by placement"
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_cut_chain.py build/flow/final/cangas_cm.v build/flow/scan_chains.txt"
+command = "make check-scan"
+says = "chains do not shift"
+needs = ["build/flow/final/cangas_cm.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "reset_synchronizer_cut"
+build = "python3 tests/faults/xprop_no_reset.py build/flow/1_synth.v"
+command = "make check-xprop"
+says = "unknown after reset"
+needs = ["build/flow/1_synth.v"]
+
+[[fault]]
+name = "clock_leaf_weak_buffer"
+build = "openroad -python -exit -no_splash tests/faults/clock_weak_buffer.py build/flow/final/cangas_cm.odb"
+command = "make check-clocks"
+says = "over 60.0 ps"
+needs = ["build/flow/final/cangas_cm.odb", "build/flow/final/cangas_cm_slow.spef", "build/flow/final/cangas_cm_fast.spef", "build/grade/grade.tcl"]
+
+[[fault]]
+name = "clock_trunk_low_layers"
+build = "openroad -python -exit -no_splash tests/faults/trunk_low_layer.py build/flow/final/cangas_cm.odb"
+command = "make check-trunk"
+says = "under 95%"
+needs = ["build/flow/final/cangas_cm.odb"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/final/cangas_cm.v"
+command = "make check-vt"
+says = "over 25%"
+needs = ["build/flow/final/cangas_cm.v"]
+
+[[fault]]
+name = "table_mirrored"
+build = "openroad -python -exit -no_splash tests/faults/floorplan_flip_macro.py build/flow/4_place.odb"
+command = "make check-floorplan"
+says = "pins face east, expected west"
+needs = ["build/flow/4_place.odb", "build/flow/3_scan.odb", "build/flow/scan_chains.txt", "build/grade/grade.tcl"]
