@@ -23,8 +23,9 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 | Global-route overflow | 0 | 0 | run 2 |
 | Router violations | 0 | not measured: detailed routing was stopped by lack of memory in its second iteration | run 2 |
 | Clock transition at clock pins (flow estimate) | 60 ps | 8 pins over, worst 130.5 ps (open) | run 2 |
-| clk_core insertion delay (flow estimate) | 350 ps | 421 ps at the slowest flop (open) | run 2 |
-| clk_core skew, trunk wire on M6/M7 | 80 ps, 95% | not measured: needs the routed database | |
+| clk_core insertion delay | 350 ps | 509.9 ps slow, 297.6 ps fast (open; `check_clocks.tcl` on the tree database with placement estimates) | run 2 |
+| clk_core skew over the flops | 80 ps | 207.3 ps slow, 122.3 ps fast (open; same estimate) | run 2 |
+| Clock trunk wire on M6/M7 | 95% | not measured: needs the routed database | |
 | Static IR drop | 3% per rail | not run yet | |
 | `signoff` timing, layout, decks in both modes and corners | SIGNOFF PASS | not run yet on a routed block | |
 
@@ -39,10 +40,10 @@ The level is flat and the only level, so its timing is the flat timing.
 | `check_floorplan.py` (CI) | outline, utilization, macro places and orientations, keep-outs, channels, pin sides and layers, routing layers, ten scan chains | pass on run 2's placed database, utilization open | on a table turned MY, and on cells in keep-outs before legalization |
 | `flow/ci_place.tcl` (CI) | no unconstrained point, no unmatched constraint, legal macros, every supply pin connected | pass on run 2's netlist | on buffers left off the supply nets (first CI trial) |
 | `check_xprop.py` | no unknown control output after reset, four-state Icarus on the synthesized netlist | pass, 298 clk_core and 374 clk_ring cycles (run 2 netlist) | on a netlist with the core synchronizer's set cut |
-| `check_scan_shift.py` | every chain shifts | not run: needs the final netlist | |
-| `check_clocks.tcl` | 60 ps at every clock pin, 80 ps skew, 350 ps insertion, SRAM window | not run: needs the routed database | |
-| `check_trunk_layers.py` | 95% of trunk wire on M6 and M7 (the clock-layer report) | not run: needs the routed database | |
-| `check_vt_share.py` | SLVT at most 25% of cells | not run on a final netlist; 6.5% after global routing in run 2 | |
+| `check_scan_shift.py` | every chain shifts | pass, 10 of 10 chains, on a netlist written from trial 1's scan database; not run on a final netlist | on a chain with one scan input tied low |
+| `check_clocks.tcl` | 60 ps at every clock pin, 80 ps skew, 350 ps insertion, SRAM window | fail on run 2's tree database with placement estimates (22 clk_core pins over 60 ps, skew 207.3 ps, insertion 509.9 ps, SRAM window missed by 151.7 ps); not run with extracted parasitics | not yet: it must first pass on a clean copy |
+| `check_trunk_layers.py` | 95% of trunk wire on M6 and M7 (the clock-layer report) | not run: needs the routed database | on a routed trial database with the trunks moved to low layers (0.0%) |
+| `check_vt_share.py` | SLVT at most 25% of cells | pass, 6.5% on run 2's tree database; not run on a final netlist | on a netlist turned to SLVT (100%) |
 
 ## Layout of the repository
 
@@ -79,7 +80,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 
 - Starting utilization is 37.3% against 52%. The history memory turned R90 has no pin access, and upright its length sets the height of the 2:1 core (runs/trial1-r90.rst, design review D4). It stands in `signoff/pending`.
 - Detailed routing of run 2 was stopped by lack of memory in its second iteration (runs/run2.rst), so there is no routed database, GDS, hand-off view or whole `signoff` run yet. The own checks of clock slew, skew, insertion, trunk layers and scan shift need that database and have not run on it.
-- The clock tree misses the insertion target (421 ps against 350 ps) and eight clock pins exceed 60 ps after global routing (run 2).
+- The clock tree misses its targets on run 2's tree database: insertion 509.9 ps against 350, skew 207.3 ps against 80, 22 clk_core pins over 60 ps (the SRAM clock gates are worst), and the SRAM clock window is missed by 151.7 ps. These are placement estimates from `check_clocks.tcl`.
 - Three mutants survive. The lane-5 weight-update mutant drops the negation bit of the top Booth digit, which moves the update sum by 2^10 before the shift by 18, so it reaches a weight only through a rare carry. The bench's `saturate` case was added for it and does not catch it. Bit 6 of the uncorrectable count needs 64 uncorrectable reads in one block, and one armed mask corrupts one word, which the position table can point into only a few times before the word is rewritten. The chip enable of one table stuck high reads the held address again in idle cycles and changes only power.
 - The match model's position-table index is bits 15:10 of the order-4 hash. The low half of a product depends only on the low half of its factors, so the index follows the two newest bytes and the seed's low half: the match lookup is order 2 in effect. It is exact against the model but weaker than an order-4 index.
 - The bench's runs take about 26 s together on an idle machine and up to 120 s on a loaded one, against the 40 s that `signoff` advises.
