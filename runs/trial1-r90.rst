@@ -39,3 +39,8 @@ Fix
 ---
 
 The history stands upright east of the south row, flush with the south edge, with its pins facing west to the match logic and the ring's exit column east of it. Its 166.6 um length then sets the core height. Kept at 2:1, the core becomes 333.72 x 166.86 um and the starting utilization falls to about 37%, against the target of 52%. With the memory upright no 2:1 outline can reach 52%, because the core must be at least 167 um tall. Pin access on that floorplan completed for all 2,236 pins. The missed utilization stays open in the pending list.
+
+Diagnostic route with the history pins cut
+------------------------------------------
+
+To try the later stages while the R90 floorplan stood, a copy of trial 1's global-route database had the history macro's signal pins disconnected. It is no sign-off candidate. Detailed routing ended with 0 violations after 1 h 21 min on 8 threads at a peak of 22 GB. After extraction it gave setup +52.3 ps at the slow corner, hold +6.4 ps at the fast corner, 54,494 cells and 5.2% SLVT. 57 clock pins were over 60 ps (worst 72.7 ps), and 77% of the trunk wire was on M6 and M7 against 95%. The final, GDS and view stages completed on it. A one-macro test repeated the pin-access result: R0 passes, and R90, R270, MXR90 and MYR90 all fail, also with via-in-pin on M4 to M5 and with the M4 obstruction notched around the pins.
