@@ -15,7 +15,7 @@ export FLOW_DIR FLOW_SDC FUNC_SDC FLOW_THREADS ROUTE_THREADS PLACE_DENSITY HOLD_
 BACKEND_COMMON := flow/corners.tcl $(FLOW_SDC) $(FUNC_SDC) build/grade/grade.tcl
 LOG_DIR := $(FLOW_DIR)/logs
 
-.PHONY: scan place cts route eco final views
+.PHONY: scan place cts route eco final views image
 
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
@@ -23,7 +23,8 @@ cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
 final: $(FLOW_DIR)/final/cangas_cm.gds
-views: $(FLOW_DIR)/views/cangas_cm_slow.lib $(FLOW_DIR)/views/cangas_cm_fast.lib
+views: $(FLOW_DIR)/views/cangas_cm_slow.lib $(FLOW_DIR)/views/cangas_cm_fast.lib \
+  $(FLOW_DIR)/views/cangas_cm_clock_layers.rpt
 
 # STAGES
 $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_pdn.odb flow/scan.py
@@ -51,3 +52,17 @@ $(FLOW_DIR)/final/cangas_cm.gds: $(FLOW_DIR)/final/cangas_cm.odb flow/gds.py
 
 $(FLOW_DIR)/views/cangas_cm_%.lib: $(FLOW_DIR)/final/cangas_cm.odb flow/views.tcl $(BACKEND_COMMON)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOG_DIR)/9_views_$*.log 2>&1
+
+# The clock-layer report of the hand-off is the trunk check's table. A share under the limit
+# fails check-trunk, not the views, but a script that writes no table fails here.
+$(FLOW_DIR)/views/cangas_cm_clock_layers.rpt: $(FLOW_DIR)/final/cangas_cm.odb scripts/check_trunk_layers.py
+	@mkdir -p $(FLOW_DIR)/views
+	rm -f $@
+	openroad -python -exit -no_splash scripts/check_trunk_layers.py $< --report $@ || true
+	test -s $@
+
+# LAYOUT PICTURE
+image: $(FLOW_DIR)/final/layout.png
+
+$(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/cangas_cm.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@ $(OPENROAD) -no_splash flow/image.tcl > $(LOG_DIR)/9_image.log 2>&1

@@ -5,6 +5,7 @@ read_constraints
 set_wire_parasitics
 bar_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK GATES
 # Each macro is clocked through its own clock gate. The gates leave the tree while it is
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
 # The placer puts a gate near its enable logic, up to 80 um from the macro. Each gate moves
 # just outside the macro edge that carries the clock pin, and the later legalization
 # settles it.
-set gate_clearance [expr {3 * [$block getDbUnitsPerMicron]}]
+set gate_clearance [expr {3 * $dbu}]
 foreach entry $sram_gates {
   lassign $entry gate macro
   set box [$macro getBBox]
@@ -46,57 +47,256 @@ foreach entry $sram_gates {
   $gate setLocation $x $y
 }
 
+# Even an ICGx5 left 71 ps of slew on a macro clock pin at the slow corner, so a BUFx12
+# beside each gate drives the pin, and the gate drives only the buffer.
+set drive_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $sram_gates {
+  lassign $entry gate macro
+  set output [$gate findITerm GCLK]
+  set macro_net [$output getNet]
+  set gated_net [odb::dbNet_create $block clknet_sram_gated_$index]
+  $gated_net setSigType CLOCK
+  $macro_net setSigType CLOCK
+  set drive [odb::dbInst_create $block $drive_master clkbuf_sram_drive_$index]
+  $output disconnect
+  $output connect $gated_net
+  [$drive findITerm A] connect $gated_net
+  [$drive findITerm Y] connect $macro_net
+  $drive setLocation {*}[$gate getLocation]
+  $drive setPlacementStatus PLACED
+  incr index
+}
+
+# CLK_RING TRUNK
+# The ring's flops stand in a column at each edge beside the south row, 288 to a column. A
+# trunk from the north pin splits above the middle of the south row into two arms of equal
+# length, each repeated twice on its way to a column, and the builder then buffers each
+# column alone, so that the two columns come out alike. The two reset synchronizer flops in
+# the north band hang on the nearer column through a buffer of their own.
+set ring_net [[$block findBTerm clk_ring] getNet]
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set columns {west {} east {} north {}}
+foreach iterm [$ring_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  if {$y > 90 * $dbu} {
+    dict lappend columns north $iterm
+  } else {
+    dict lappend columns [expr {$x < $core_middle ? "west" : "east"}] $iterm
+  }
+}
+set column_points {}
+foreach side {west east north} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [dict get $columns $side] {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [dict get $columns $side]]
+  dict set column_points $side [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc ring_buffer {name input point} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set split_y [expr {88 * $dbu}]
+set west_x [lindex [dict get $column_points west] 0]
+set east_x [lindex [dict get $column_points east] 0]
+set split_x [expr {($west_x + $east_x) / 2}]
+foreach iterm [$ring_net getITerms] {
+  $iterm disconnect
+}
+set split_net [ring_buffer clkbuf_ring_split $ring_net [list $split_x $split_y]]
+foreach side {west east} {
+  lassign [dict get $column_points $side] column_x column_y
+  set net $split_net
+  foreach step {1 2} {
+    set x [expr {$split_x + ($column_x - $split_x) * $step / 3}]
+    set net [ring_buffer clkbuf_ring_${side}_arm_$step $net [list $x $split_y]]
+  }
+  set column_net [ring_buffer clkbuf_ring_${side} $net [list $column_x $column_y]]
+  dict set column_nets $side $column_net
+  foreach iterm [dict get $columns $side] {
+    $iterm connect $column_net
+  }
+}
+lassign [dict get $column_points east] column_x column_y
+lassign [dict get $column_points north] north_x north_y
+set north_net [ring_buffer clkbuf_ring_north [dict get $column_nets east] \
+  [list [expr {($column_x + $north_x) / 2}] [expr {($column_y + $north_y) / 2}]]]
+foreach iterm [dict get $columns north] {
+  $iterm connect $north_net
+}
+
 # CLOCK TREES
-# Branches are buffered every 40 um, because a leaf level strung along a ring column from one
-# distant buffer reached 200 ps of slew. Smaller leaf clusters and a 50 um wire repair met
-# the 60 ps limit everywhere but spread the flops' arrivals over 139 ps, so neither is used.
+# The register clock gates stay on the net as plain sinks. With insertion delays on, the
+# builder puts them on a macro tree of their own and balances their branches only coarsely
+# against the flops, which left 207 ps of skew. Only the listed nets get a tree, so the ring
+# trunk stays as built and the gated nets get no buffers. Branches are buffered every 40 um,
+# because a leaf level strung along a ring column from one distant buffer reached 200 ps of
+# slew.
 clock_tree_synthesis \
+  -clk_nets {clk_core clknet_clkbuf_ring_west clknet_clkbuf_ring_east} \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -distance_between_buffers 40 \
+  -no_insertion_delay \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
-detailed_placement
-estimate_parasitics -placement
-repair_clock_nets
 
-# SRAM CLOCK TAPS
-# A gate hangs on the path from its nearest tree buffer back to the clk_core root, at the
-# level whose arrival puts the macro's clock pin closest to the SRAM offset ahead of the mean
-# arrival at the flops, at the slow corner. Only buffers lie on that path, so no macro is
-# gated by another enable. Parasitics are estimated afresh after each round, because the
-# incremental estimate of a net with a new load read up to 80 ps early.
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# ROOT BUFFERS
+# The builder puts each root buffer amid its sinks, 80 um from the north pin, where the
+# port's own driver gave 82 ps of slew. A buffer beside the pin drives that wire instead.
+foreach port {clk_core clk_ring} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+  insert_buffer -net $port -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_port_$port \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 3.0}]]
 }
 
-proc driver_arrival {net} {
+# REGISTER CLOCK GATES
+# Each gate drives its registers directly. An ICGx3 left 61 ps of slew on the 14 flops of a
+# match entry, so gates take an ICGx4 for up to 8 flops and an ICGx5 above.
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || [lsearch -exact [lmap entry $sram_gates {lindex $entry 0}] $inst] >= 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [expr {$loads > 8 ? "ICGx5_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]]
+  lappend register_gates $inst
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [pin_of $iterm]
+    }
+  }
+  return $pins
+}
+
+# GATE GROUPS
+# The builder clusters gates with flops by count, so one leaf buffer can drive a dozen gates
+# of 2.1 fF each. The gates of a leaf net go, six at most and in order of height, to
+# buffers of their own beside its leaf buffer, which can then hang higher in the tree
+# without loading the flops' branch.
+set group_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set group_size 6
+set gate_groups {}
+set leaf_nets {}
+foreach gate $register_gates {
+  dict lappend leaf_nets [[[$gate findITerm CLK] getNet] getName] $gate
+}
+foreach name [dict keys $leaf_nets] {
+  set net [$block findNet $name]
+  set gates {}
+  foreach gate [dict get $leaf_nets $name] {
+    lappend gates [list [lindex [$gate getLocation] 1] $gate]
+  }
+  set gates [lmap entry [lsort -integer -index 0 $gates] {lindex $entry 1}]
+  set driver [[$net getFirstOutput] getInst]
+  if {[llength [load_pins $net]] == [llength $gates] && [llength $gates] <= $group_size} {
+    lappend gate_groups $driver
+    continue
+  }
+  for {set first 0} {$first < [llength $gates]} {incr first $group_size} {
+    set index [llength $gate_groups]
+    set group [odb::dbInst_create $block $group_master clkbuf_gates_$index]
+    set group_net [odb::dbNet_create $block clknet_gates_$index]
+    $group_net setSigType CLOCK
+    [$group findITerm Y] connect $group_net
+    [$group findITerm A] connect [[$driver findITerm A] getNet]
+    set members [lrange $gates $first [expr {$first + $group_size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach gate $members {
+      set clock [$gate findITerm CLK]
+      $clock disconnect
+      $clock connect $group_net
+      lassign [$gate getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $group setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $group setPlacementStatus PLACED
+    lappend gate_groups $group
+  }
+}
+puts "[llength $register_gates] register clock gates in [llength $gate_groups] groups"
+detailed_placement
+
+# GATE TAPS
+# Each gate group hangs at the tree level whose arrival puts its registers closest to the
+# mean arrival at the flops, and each SRAM clock gate at the level that puts the macro's
+# clock pin closest to the SRAM offset ahead of that mean. Both corners are weighed,
+# because the offset shrinks with the cell delays at the fast corner. Parasitics are
+# estimated afresh after each round, because the incremental estimate of a net with a new
+# load read up to 80 ps early.
+set corner_scenes {slow fast}
+
+# The pin property gives the latest arrival over all corners, so each corner's is read from
+# its own path. Reading the property first brings the arrivals up to date.
+proc clock_arrival {pin scene} {
+  get_property $pin arrival_max_rise
+  set arrival 0.0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $scene} {
+      set arrival [expr {max($arrival, [$path arrival] * 1e12)}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $scene]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc driver_arrival {net scene} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     return 0.0
   }
-  return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  return [clock_arrival [pin_of $driver] $scene]
 }
 
-proc flop_mean_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach cell [all_registers -edge_triggered -clock $clock] {
-    if {[string match fakeram* [get_property $cell ref_name]]} {
-      continue
-    }
-    set total [expr {$total + [clock_arrival [get_pins -of_objects $cell -filter "name == CLK"]]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-# Nets from a buffer's input back to the root, or nothing if a gate lies on the way
-proc path_to_root {buffer port} {
+# Nets from a net back to the root port, or nothing if a gate lies on the way
+proc nets_to_root {net port} {
   set path {}
-  set net [[$buffer findITerm A] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
     lappend path $net
     foreach bterm [$net getBTerms] {
@@ -111,75 +311,332 @@ proc path_to_root {buffer port} {
   return {}
 }
 
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && [llength [path_to_root $inst clk_core]]} {
-    lappend tree_buffers $inst
+set flop_pins {}
+foreach cell [all_registers -edge_triggered -clock clk_core] {
+  if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+    lappend flop_pins [get_pins -of_objects $cell -filter "name == CLK"]
   }
 }
 
-sta::set_cmd_scene [sta::find_scene slow]
-set flop_mean [flop_mean_arrival clk_core]
-set target [expr {$flop_mean - $::env(SRAM_CLOCK_OFFSET)}]
-puts [format "clk_core flop mean arrival %.1f ps, SRAM target %.1f ps" $flop_mean $target]
+# Gate groups aim for the mean of the ungated flops, which stays put while the groups move
+set free_pins {}
+foreach pin $flop_pins {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    lappend free_pins $pin
+  }
+}
 
+# A tap is a pin that moves between nets, the sink pins that judge it and the offset they aim
+# for. A tap buffer that moves up follows its new net, and drives the wire to its loads.
 set taps {}
+set tap_points {}
+set feed_repeaters {}
+foreach group $gate_groups {
+  set pins {}
+  foreach iterm [[[$group findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins {*}[load_pins [[[$iterm getInst] findITerm GCLK] getNet]]
+    }
+  }
+  dict set taps [$group getName] [list [$group findITerm A] $pins 0.0 free]
+  dict set tap_points [$group getName] [$group getLocation]
+}
+
+# Each SRAM gate is fed by a buffer of its own, placed at the tap net's nearest pin, so that
+# the long wire to the macro loads neither the tap net nor its other branches.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]] \
+      && [llength [nets_to_root [[$inst findITerm A] getNet] clk_core]]} {
+    lappend leaf_buffers $inst
+  }
+}
+
+# A tap buffer that moves up stands at its new net's pin nearest to the point that it
+# drives, so that it loads the net with no more than a short stub.
+proc nearest_pin {net point skip} {
+  lassign $point target_x target_y
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y]
+    }
+  }
+  return $nearest
+}
+
+proc place_on_net {buffer point} {
+  lassign [nearest_pin [[$buffer findITerm A] getNet] $point $buffer] distance x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# A repeater halfway to the loads keeps the slew of a long tap wire in bounds
+proc place_feed {feed repeater point} {
+  place_on_net $feed $point
+  lassign [$feed getLocation] feed_x feed_y
+  lassign $point target_x target_y
+  $repeater setLocation [expr {($feed_x + $target_x) / 2}] [expr {($feed_y + $target_y) / 2}]
+  $repeater setPlacementStatus PLACED
+}
+
+proc add_repeater {buffer} {
+  set block [ord::get_db_block]
+  set name [$buffer getName]_repeater
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [load_pins_of $output] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$repeater findITerm A] connect $output
+  [$repeater findITerm Y] connect $net
+  return $repeater
+}
+
+proc load_pins_of {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_feeds {}
 foreach entry $sram_gates {
   lassign $entry gate macro
   lassign [$gate getLocation] gate_x gate_y
   set nearest {}
-  foreach buffer $tree_buffers {
+  foreach buffer $leaf_buffers {
     lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$nearest eq {} || $distance < [lindex $nearest 0]} {
       set nearest [list $distance $buffer]
     }
   }
-  set path [path_to_root [lindex $nearest 1] clk_core]
-  set arrivals {}
-  foreach net $path {
-    lappend arrivals [driver_arrival $net]
+  set index [llength $sram_feeds]
+  set feed [odb::dbInst_create $block $feed_master clkbuf_sram_$index]
+  set repeater [odb::dbInst_create $block $repeater_master clkbuf_sram_repeater_$index]
+  set feed_net [odb::dbNet_create $block clknet_sram_$index]
+  set repeater_net [odb::dbNet_create $block clknet_sram_repeater_$index]
+  $feed_net setSigType CLOCK
+  $repeater_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$repeater findITerm A] connect $feed_net
+  [$repeater findITerm Y] connect $repeater_net
+  [$gate findITerm CLK] connect $repeater_net
+  [$feed findITerm A] connect [[[lindex $nearest 1] findITerm Y] getNet]
+  place_feed $feed $repeater [$gate getLocation]
+  lappend sram_feeds [list $feed $gate $macro $repeater]
+  dict set feed_repeaters [$feed getName] [list $repeater [$gate getLocation]]
+  dict set taps [$feed getName] [list [$feed findITerm A] [get_pins [$macro getName]/clk] $::env(SRAM_CLOCK_OFFSET) all]
+}
+
+# A tap's miss at each corner is its registers' mean arrival less the flop mean, plus the offset
+proc tap_misses {tap} {
+  lassign $tap iterm pins offset reference
+  set misses {}
+  foreach scene $::corner_scenes {
+    lappend misses [expr {[mean_arrival $pins $scene] - [dict get $::flop_means $reference $scene] + $offset}]
   }
-  [$gate findITerm CLK] connect [lindex $path 0]
-  dict set taps [$gate getName] [list $gate $macro $path $arrivals 0]
+  return $misses
 }
 
-proc sram_clock_miss {macro target} {
-  return [expr {[clock_arrival [get_pins -of_objects [get_cells [$macro getName]] -filter "name == clk"]] - $target}]
+proc worst_miss {misses} {
+  set worst 0.0
+  foreach miss $misses {
+    set worst [expr {max($worst, abs($miss))}]
+  }
+  return $worst
 }
 
-foreach round {1 2} {
+proc update_flop_means {} {
   estimate_parasitics -placement
+  set ::flop_means {}
+  foreach scene $::corner_scenes {
+    dict set ::flop_means all $scene [mean_arrival $::flop_pins $scene]
+    dict set ::flop_means free $scene [mean_arrival $::free_pins $scene]
+  }
+}
+
+# A gate group that would hang more than 40 um from its new net gets a repeater on the way,
+# whose delay is read from an SRAM feed's repeater when the group weighs the move. The
+# repeater is a BUFx24, because a BUFx12 left 76 ps of slew at gates 84 um away.
+set group_reach [expr {40 * $dbu}]
+for {set round 1} {$round <= 6} {incr round} {
+  update_flop_means
+  set repeater_delays {}
+  set sample [lindex $sram_feeds 0 3]
+  foreach scene $corner_scenes {
+    lappend repeater_delays [expr {[clock_arrival [pin_of [$sample findITerm Y]] $scene] - [clock_arrival [pin_of [$sample findITerm A]] $scene]}]
+  }
   set moved 0
   foreach name [dict keys $taps] {
-    lassign [dict get $taps $name] gate macro path arrivals level
-    set miss [sram_clock_miss $macro $target]
-    set best $level
-    for {set other 0} {$other < [llength $path]} {incr other} {
-      set shift [expr {[lindex $arrivals $other] - [lindex $arrivals $level]}]
-      set best_shift [expr {[lindex $arrivals $best] - [lindex $arrivals $level]}]
-      if {abs($miss + $shift) < abs($miss + $best_shift)} {
-        set best $other
+    set tap [dict get $taps $name]
+    set iterm [lindex $tap 0]
+    set path [nets_to_root [$iterm getNet] clk_core]
+    set misses [tap_misses $tap]
+    set best 0
+    set best_cost [worst_miss $misses]
+    set best_far 0
+    for {set level 1} {$level < [llength $path]} {incr level} {
+      set reach 0
+      if {[dict exists $tap_points $name]} {
+        set reach [lindex [nearest_pin [lindex $path $level] [dict get $tap_points $name] [$iterm getInst]] 0]
+      }
+      set far [expr {$reach > $group_reach && ![dict exists $feed_repeaters $name]}]
+      set shifted {}
+      foreach scene $corner_scenes miss $misses delay $repeater_delays {
+        lappend shifted [expr {$miss + [driver_arrival [lindex $path $level] $scene] - [driver_arrival [lindex $path 0] $scene] + ($far ? $delay : 0.0)}]
+      }
+      if {[worst_miss $shifted] < $best_cost - 5.0} {
+        set best $level
+        set best_cost [worst_miss $shifted]
+        set best_far $far
       }
     }
-    if {$best != $level && abs($miss) > 10.0} {
-      set gate_clock [$gate findITerm CLK]
-      $gate_clock disconnect
-      $gate_clock connect [lindex $path $best]
-      dict set taps $name [list $gate $macro $path $arrivals $best]
+    if {$best > 0} {
+      set buffer [$iterm getInst]
+      $iterm disconnect
+      $iterm connect [lindex $path $best]
+      if {$best_far} {
+        dict set feed_repeaters $name [list [add_repeater $buffer] [dict get $tap_points $name]]
+      }
+      if {[dict exists $feed_repeaters $name]} {
+        place_feed $buffer {*}[dict get $feed_repeaters $name]
+      } elseif {[dict exists $tap_points $name]} {
+        place_on_net $buffer [dict get $tap_points $name]
+      }
       incr moved
     }
   }
+  puts "tap round $round, [dict size $taps] taps, $moved moved"
   if {$moved == 0} {
     break
   }
 }
 
-estimate_parasitics -placement
-foreach name [dict keys $taps] {
-  lassign [dict get $taps $name] gate macro path arrivals level
-  puts [format "%s on %s, %d levels above its nearest tree buffer, %+.1f ps from its target" \
-    [$macro getName] [[lindex $path $level] getName] $level [sram_clock_miss $macro $target]]
+# Buffers left without loads
+set idle {x}
+while {[llength $idle]} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [llength [load_pins [[$inst findITerm Y] getNet]]] == 0} {
+      lappend idle $inst
+    }
+  }
+  foreach inst $idle {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+detailed_placement
+
+# SRAM FEED SIZES
+# A tree level moves an SRAM clock by about 45 ps, and the window at both corners is only
+# some 10 ps wide at the slow corner, because the offset shrinks with the cell delays at the
+# fast one. The feed buffer's size sets the rest.
+update_flop_means
+set feed_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+
+proc feed_cost {feed gate} {
+  set cost [worst_miss [tap_misses [dict get $::taps [$feed getName]]]]
+  if {[get_property [get_pins [$gate getName]/CLK] slew_max_rise] > $::grade_clock_transition - 5.0} {
+    set cost [expr {$cost + 1000.0}]
+  }
+  return $cost
+}
+
+set feed_costs {}
+foreach rise {0 1} {
+  foreach entry $sram_feeds {
+    lassign $entry feed gate macro repeater
+    set path [nets_to_root [[$feed findITerm A] getNet] clk_core]
+    if {$rise && [llength $path] > 2} {
+      [$feed findITerm A] disconnect
+      [$feed findITerm A] connect [lindex $path 1]
+      place_feed $feed $repeater [$gate getLocation]
+    }
+  }
+  foreach size $feed_sizes {
+    foreach entry $sram_feeds {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    }
+    estimate_parasitics -placement
+    foreach entry $sram_feeds {
+      lassign $entry feed gate
+      dict lappend feed_costs [$feed getName] [list [feed_cost $feed $gate] $size [[$feed findITerm A] getNet]]
+    }
+  }
+}
+foreach entry $sram_feeds {
+  lassign $entry feed gate macro repeater
+  lassign [lindex [lsort -real -index 0 [dict get $feed_costs [$feed getName]]] 0] cost size net
+  $feed swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $net
+  place_feed $feed $repeater [$gate getLocation]
+}
+
+# The feeds load one another's nets, so each that still misses is then resized alone, feed
+# or repeater by one step, where that helps.
+set repeater_sizes {BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+
+proc size_index {inst sizes} {
+  return [lsearch -exact $sizes [string map {_ASAP7_75t_L {}} [[$inst getMaster] getName]]]
+}
+
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  foreach entry $sram_feeds {
+    lassign $entry feed gate macro repeater
+    set cost [feed_cost $feed $gate]
+    if {$cost < 18.0} {
+      continue
+    }
+    foreach {buffer sizes} [list $feed $feed_sizes $repeater $repeater_sizes] {
+      set size [size_index $buffer $sizes]
+      set best [list $cost $size]
+      foreach step {-1 1} {
+        set other [expr {$size + $step}]
+        if {$other < 0 || $other >= [llength $sizes]} {
+          continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $other]_ASAP7_75t_L]
+        estimate_parasitics -placement
+        set trial [feed_cost $feed $gate]
+        if {$trial < [lindex $best 0]} {
+          set best [list $trial $other]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [lindex $best 1]]_ASAP7_75t_L]
+      set cost [lindex $best 0]
+    }
+  }
+}
+detailed_placement
+
+update_flop_means
+puts [format "clk_core flop mean arrival %.1f ps slow, %.1f ps fast" [dict get $flop_means all slow] [dict get $flop_means all fast]]
+foreach entry $sram_feeds {
+  lassign $entry feed gate macro
+  lassign [tap_misses [dict get $taps [$feed getName]]] slow_miss fast_miss
+  puts [format "%s fed by %s on %s, %+.1f ps slow and %+.1f ps fast from its target" \
+    [$macro getName] [[$feed getMaster] getName] [[[$feed findITerm A] getNet] getName] $slow_miss $fast_miss]
 }
 
 # CLOCK TRUNK LAYERS

@@ -7,7 +7,11 @@ set_wire_parasitics
 bar_cells
 set block [ord::get_db_block]
 
-read_extracted_parasitics $flow_dir/7_eco_before.spef
+# The routing stage's SPEF is read rather than extracted here, because extraction drops the
+# router's patches from the database that this stage writes back.
+foreach corner $flow_corners {
+  read_spef -corner $corner $flow_dir/6_route.spef
+}
 stage_figures 7_eco_before
 
 # VIOLATIONS
@@ -23,18 +27,14 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
 }
 
 # REPAIR
-# Unchanged cells are locked around legalization, so that only new and resized cells move.
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
-}
-set before [cell_states]
-
 remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 global_route -start_incremental
+set_dont_use *_ASAP7_75t_SL
 repair_design
 limit_slvt
 repair_timing -setup -repair_tns 100
@@ -42,9 +42,11 @@ set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 recover_slvt
 
+# Unchanged cells are locked around legalization, so that only new and resized cells move.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -55,11 +57,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again.
+# REROUTE
+# Nets on a new, resized or moved cell lose their wires and are routed again.
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -70,19 +74,19 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 puts "[dict size $changed_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion.rpt
 
-# DETAILED ROUTING AND FILL
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
 set_thread_count $::env(FLOW_THREADS)
 puts "router violations [detailed_route_num_drvs]"
+
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

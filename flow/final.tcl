@@ -7,6 +7,47 @@ set_propagated_clock [all_clocks]
 set final_dir $flow_dir/final
 file mkdir $final_dir
 
+# SUPPLY VIA STACKS
+# pdngen stacks 20 rows of cuts from each M5 strap up to the 1.6 um M8 straps, and their M6
+# pads, 1.5 um tall, break the deck's 640 nm maximum width of M6 (M6.W.2, run 3a). Each stack
+# is replaced in place by one of 7 rows, whose pads lie inside the old ones, so no wire comes
+# closer to them. The grid script gets the same limit at the next full run.
+set block [ord::get_db_block]
+set stack_rows 7
+set short_vias {}
+set replaced {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      set params [$via getViaParams]
+      if {[[$params getBottomLayer] getName] ni {M5 M6 M7} || [$params getNumCutRows] <= $stack_rows} {
+        continue
+      }
+      set name [$via getName]
+      if {![dict exists $short_vias $name]} {
+        set short [odb::dbVia_create $block ${name}_rows$stack_rows]
+        $params setNumCutRows $stack_rows
+        $short setViaParams $params
+        dict set short_vias $name $short
+      }
+      lappend replaced [list $swire $box [dict get $short_vias $name]]
+    }
+  }
+}
+foreach entry $replaced {
+  lassign $entry swire box short
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $short $x $y $type
+}
+puts "[llength $replaced] supply via stacks cut to $stack_rows rows"
+
 # DATABASE, DEF AND NETLIST
 global_connect
 write_db $final_dir/cangas_cm.odb
@@ -28,4 +69,3 @@ read_extracted_parasitics $final_dir/cangas_cm_slow.spef
 file copy -force $final_dir/cangas_cm_slow.spef $final_dir/cangas_cm_fast.spef
 stage_figures 8_final
 report_clock_skew > $report_dir/8_final.skew.rpt
-report_cell_usage > $report_dir/8_final.cells.rpt

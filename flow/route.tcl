@@ -25,7 +25,9 @@ stage_figures 6_1_global_route
 # Nets that repair or legalization touch are routed again incrementally.
 global_route -start_incremental
 set_dont_use *_ASAP7_75t_SL
-repair_design
+# Extraction read long repeated nets up to 32 ps slower than the global-route estimate (run 3a),
+# so repair aims 20% under the limit.
+repair_design -slew_margin 20
 limit_slvt
 repair_timing -setup -repair_tns 100
 set_dont_use *_ASAP7_75t_SL

@@ -32,4 +32,37 @@ if {$corner eq "slow"} {
     sdc_set_driving_cell {*}$call
   }
   write_sdc -no_timestamp $view_dir/cangas_cm.sdc
+
+  # PIN ORDER
+  # Pins by edge, in order along it (west and east from south to north, south and north from west to east)
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distances [list \
+          [list west [expr {$x - [$die xMin]}] $y] \
+          [list east [expr {[$die xMax] - $x}] $y] \
+          [list south [expr {$y - [$die yMin]}] $x] \
+          [list north [expr {[$die yMax] - $y}] $x]]
+        lassign [lindex [lsort -integer -index 1 $distances] 0] edge distance position
+        lappend rows [list $edge $position [$bterm getName] [[$box getTechLayer] getName] \
+          [$bterm getIoType] [format %.3f [expr {double($x) / $units}]] [format %.3f [expr {double($y) / $units}]]]
+      }
+    }
+  }
+  set channel [open $view_dir/cangas_cm_pins.csv w]
+  puts $channel "edge,order,pin,layer,direction,x_um,y_um"
+  foreach edge {west south east north} {
+    set order 0
+    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+      lassign $row edge position name layer direction x y
+      puts $channel "$edge,[incr order],$name,$layer,[string tolower $direction],$x,$y"
+    }
+  }
+  close $channel
 }
