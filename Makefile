@@ -48,7 +48,12 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_legal.odb --out build/signoff/early
 
 # SIGN-OFF
-signoff: final check-own signoff-run
+# The whole signoff run and the own checks both run, and either one failing fails the target.
+signoff: final views image
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/cangas_cm

@@ -8,18 +8,28 @@ set final_dir $flow_dir/final
 file mkdir $final_dir
 
 # SUPPLY VIA STACKS
-# pdngen stacks 20 rows of cuts from each M5 strap up to the 1.6 um M8 straps, and their M6
-# pads, 1.5 um tall, break the deck's 640 nm maximum width of M6 (M6.W.2, run 3a). Each stack
-# is replaced in place by one of 7 rows, whose pads lie inside the old ones, so no wire comes
-# closer to them. The grid script gets the same limit at the next full run.
+# pdngen stacks 20 rows of cuts from each M5 strap up to the 1.6 um M8 straps, and the M6
+# pads of the stacks, 1.5 um tall, break the deck's 640 nm maximum width of M6 (M6.W.2, run
+# 3a). Each stack is replaced in place by one of 7 rows, and its M6 pad is cut to the height of
+# the new vias' pads. Both lie inside the old shapes, so no wire comes closer to them. The grid
+# script gets the same limit at the next full run.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set stack_rows 7
+set pad_height [expr {round(0.522 * $dbu)}]
 set short_vias {}
 set replaced {}
+set pads {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "M6" && [$box getDY] > $pad_height} {
+          lappend pads [list $swire $box]
+        }
+        continue
+      }
+      if {[$box getBlockVia] eq "NULL"} {
         continue
       }
       set via [$box getBlockVia]
@@ -46,7 +56,16 @@ foreach entry $replaced {
   odb::dbSBox_destroy $box
   odb::dbSBox_create $swire $short $x $y $type
 }
-puts "[llength $replaced] supply via stacks cut to $stack_rows rows"
+foreach entry $pads {
+  lassign $entry swire box
+  set layer [$box getTechLayer]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set bounds [list [$box xMin] [expr {$y - $pad_height / 2}] [$box xMax] [expr {$y + $pad_height / 2}]]
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $layer {*}$bounds $type
+}
+puts "[llength $replaced] supply vias cut to $stack_rows rows, [llength $pads] M6 pads to [expr {double($pad_height) / $dbu}] um"
 
 # DATABASE, DEF AND NETLIST
 global_connect

@@ -64,6 +64,6 @@ Own checks
 What we would fix first
 -----------------------
 
-- The supply via stacks: seven rows of cuts keep the M6 pads at 0.52 um. This is done as a scripted step of the final stage on the routed database, and the grid script takes the same limit at the next full run.
+- The supply via stacks. The M6.W.2 markers are the M6 pads that pdngen draws for each M5-to-M8 stack, 0.054 x 1.536 um. The final stage now cuts every stack to seven rows of cuts and each M6 pad to 0.522 um, inside the old shapes. Run 3b took run 3a's ECO database through that final stage alone, and ``signoff run --only drc`` then passed (990 s, the same 126 windows): both rules are clear. The grid script takes the same limit at the next full run.
 - The clock tree: the run-3 tree script (one tree for flops and gates, gate groups, SRAM feeds, the ring trunk by hand).
 - Trunk share: short trunk nets near the sinks stay on M2 and M3, and the long trunk nets carry 87 to 99.9% on M6 and M7.
