@@ -300,14 +300,14 @@ Clocks, resets and modes
 
 ``clk_core`` (800 MHz) runs the engine and both streams. ``clk_ring`` (1.0 GHz) runs only the ring. The two are asynchronous, and no signal crosses between them.
 
-======== ============= ========================================================= ===================
-Reset    Clock         Effect                                                     Minimum length
-======== ============= ========================================================= ===================
-rst_core_n clk_core    aborts the block in flight, restores the reset values of   4 ``clk_core`` cycles
-                       the configuration, clears the memories (tready stays low
-                       until they are cleared), and the output starts a new packet
-rst_ring_n clk_ring    clears both ring stages, ``ring_out`` is zero             4 ``clk_ring`` cycles
-======== ============= ========================================================= ===================
+============ ============ =========================================================== =====================
+Reset        Clock        Effect                                                      Minimum length
+============ ============ =========================================================== =====================
+rst_core_n   clk_core     aborts the block in flight, restores the reset values of    4 ``clk_core`` cycles
+                          the configuration, clears the memories (tready stays low
+                          until they are cleared), and the output starts a new packet
+rst_ring_n   clk_ring     clears both ring stages, ``ring_out`` is zero               4 ``clk_ring`` cycles
+============ ============ =========================================================== =====================
 
 The core reset enters through a synchronizer whose flops clear asynchronously, so the engine enters reset at once and leaves it on the second ``clk_core`` edge after release. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the synchronized reset, so they fall as the reset is asserted and no transfer is taken by a stream port while the engine is in reset. The stream neighbours are reset with the engine.
 

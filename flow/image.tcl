@@ -5,4 +5,4 @@ set options {}
 foreach layer {M8 M9 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.2 {*}$options $::env(IMAGE_PNG)
+save_image -resolution 0.3 {*}$options $::env(IMAGE_PNG)

@@ -1,14 +1,19 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Setup is at the slow corner (SS with 5% OCV and the 7% aging derate) and hold at the fast corner, both from the flow's own timing with estimated parasitics. Every figure comes from the stage reports of the run named.
+One row per run that reached a stage worth recording. Setup is at the slow corner (SS with 5% OCV and the 7% aging derate) and hold at the fast corner, from the flow's own timing, with estimated parasitics up to global routing and extracted ones after it. Every figure comes from the stage reports of the run named.
 
 ======= ======================== ============= ============ ============ =========== =========== ======== ========== ====== =============
 Run     Floorplan                Stage reached Setup WNS ps Setup TNS ps Hold WNS ps Hold TNS ps Overflow Router DRC Cells  Cell area um2
 ======= ======================== ============= ============ ============ =========== =========== ======== ========== ====== =============
 trial 1 plan, history R90, 51.8% global route  +14.5        0            -6.2        -38.9       0        no access  57,602 7,406.8
 run 2   history upright, 37.3%   clock trees   +32.1        0            +10.6       0                               50,818 6,953.8
-run 2   history upright, 37.3%   global route  +4.2         0            +12.4       0           0        killed    50,818 6,953.8
+run 2   history upright, 37.3%   global route  +4.2         0            +12.4       0           0        killed     50,818 6,953.8
+run 3a  history upright, 37.3%   routed        +43.5        0            +6.4        0           0        0          51,037 6,970.6
+run 3a  history upright, 37.3%   ECO, final    +43.5        0            +11.6       0           0        0          51,146 6,978.8
+run 3   history upright, 37.3%   clock trees   +44.5        0            +14.9       0                               49,920 6,829.9
+run 3   history upright, 37.3%   global route  +34.5        0            +15.0       0           0                   50,118 6,845.9
+run 3   history upright, 37.3%   routed, final +78.4        0            +7.3        0           0        0          50,118 6,845.9
 ======= ======================== ============= ============ ============ =========== =========== ======== ========== ====== =============
 
-Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan).
+Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run3-signoff.txt``.
