@@ -1,7 +1,7 @@
 Run 3: new clock trees, routed and signed off however dirty
 ============================================================
 
-Run 3 is the first full pass from the committed flow with the new clock-tree stage. Synthesis, floorplan, power grid, scan and placement (``make place`` into ``build/run3``) are byte for byte equal to run 2's. The tree stage and routing follow commit 92fde43. The routed database went through the final stage, GDS, views and the whole ``signoff`` run without the ECO stage (folder ``build/run3n``), because the ECO's detailed route takes an hour on this block. The ECO stage was started on the routed database beside the sign-off run and was still routing when this record was written, so it gave no result.
+Run 3 is the first full pass from the committed flow with the new clock-tree stage. Synthesis, floorplan, power grid, scan and placement (``make place`` into ``build/run3``) are byte for byte equal to run 2's. The tree stage and routing follow commit 92fde43. The routed database went through the final stage, GDS, views and the whole ``signoff`` run without the ECO stage (folder ``build/run3n``), because the ECO's detailed route takes an hour on this block. The ECO stage ran afterwards on the same routed database (below), but its result was not signed off.
 
 Clock trees
 -----------
@@ -43,6 +43,8 @@ routed       50,118 6,845.9  39.1  6.5   +78.4     0         +7.3     0        5
 ============ ====== ======== ===== ===== ========= ========= ======== ======== ==========
 
 The routed row is extracted. The tree has 898 fewer cells than run 2's. Global routing ended with no overflow (9.8% in use). Detailed routing converged in five iterations (10,759, 1,344, 747, 27, 0 violations) in 1 h 13 min with 28.3 GB at its peak on 8 threads. Extraction still found five slew misses on chains of long-wire buffers (worst 136.9 ps at ``wire15592/A``, a BUFx3 driving the next repeater), though the routing stage repairs slew with a 20% margin.
+
+The ECO stage then took 1 h 03 min at 28.4 GB and ended with no router violation (449 nets routed again, 226 cells added). It did not mend the slew misses. Extraction after it still found three (worst 140.3 ps at ``place12494/A``, which was not among the five before), with setup +78.3 ps and hold +14.8 ps. The misses moved rather than vanished. We have not yet read why; a likely cause is that ``repair_design`` resizes and moves these repeaters without shortening the wires that they drive, and that the rerouted nets come out longer than their estimate.
 
 Sign-off
 --------
@@ -94,5 +96,5 @@ What we would fix next
 
 - Clock slew: a sub-root buffer in the channel beside ``u_ctx2`` and ``u_ctx3``, so that their gate groups hang locally rather than 84 um away, and larger SRAM feed buffers.
 - SRAM window: the early margin at the fast corner is about 0.6 of the slow one, so only a slow-corner offset of 83 to 90 ps lands in the window at both corners. We propose an offset of about 85 ps in place of 70. The plan leaves the value to the design, so it is stated here and in the flow's settings.
-- Data slew: the five long-wire repeater chains are mended by the ECO stage, as in run 3a. A tighter wire-length repair in the routing stage would save that hour.
+- Data slew: the long-wire repeater chains need shorter segments (a maximum wire length in the placement and routing repairs) rather than another ECO round, which on run 3 moved the misses instead of removing them.
 - The supply via limit moves from the final stage into the grid script.

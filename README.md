@@ -19,7 +19,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 | Starting utilization | 52% | 37.3% (open) | run 3 |
 | Setup slack, slow corner | 0 | +78.4 ps (func, SS) | `signoff`, run 3 |
 | Hold slack, every mode and corner | 0 | +7.3 ps (func and shift, FF); every mode and corner passes | `signoff`, run 3 |
-| Slew, capacitance, fanout | Liberty, 120 ps data | 5 data pins over at SS, worst 136.9 ps (open, the ECO stage was not finished on run 3) | `signoff`, run 3 |
+| Slew, capacitance, fanout | Liberty, 120 ps data | 5 data pins over at SS, worst 136.9 ps (open) | `signoff`, run 3 |
 | Router violations, opens, shorts | 0 | 0, 0, 0 | `signoff`, run 3 |
 | DRC | no class beyond a stock block's | pass, no marker beyond the stock classes (126 of 630 windows sampled) | `signoff`, run 3 |
 | LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, run 3 |
@@ -102,7 +102,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 ## Open items
 
 - Starting utilization is 37.3% against 52%. The history memory turned R90 has no pin access, and upright its length sets the height of the 2:1 core (runs/trial1-r90.rst, design review D4). It stands in `signoff/pending`.
-- Five data pins are over 120 ps of slew after extraction on run 3 (worst 136.9 ps, a chain of long-wire repeaters). The ECO stage mends such pins (it did in run 3a) but takes about an hour here and was not finished on run 3.
+- Five data pins are over 120 ps of slew after extraction on run 3 (worst 136.9 ps, chains of long-wire repeaters). The ECO stage mended such pins in run 3a. On run 3 it ran afterwards for an hour and left three (worst 140.3 ps), so these chains need shorter wire segments in the placement and routing repairs.
 - The clock tree meets skew (56.8 ps) and insertion delay (318.0 ps) but not transition: 30 clk_core pins are over 60 ps at the slow corner (the `u_ctx2` slot gates and the SRAM feed buffers, worst 86.7 ps). `signoff`'s own clock-slew item, read at the typical corner, passes (41.1 ps).
 - The SRAM clocks are 44.4 to 92.1 ps early against 70 ps within 20. The early margin at the fast corner is about 0.6 of the slow one, so 70 ps cannot be met at both corners at once. An offset of about 85 ps would fit (runs/run3.rst); the plan leaves the value to the design.
 - Trunk wire is 91.9% on M6 and M7 against 95%.
