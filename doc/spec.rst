@@ -324,4 +324,4 @@ The die is a 2:1 rectangle, long side east-west. The plan sized it for 52% start
 
 The three 256x256 tables, the weight memory and the five 256x32 memories form a south row flush with the south edge, with 16 to 18 um channels facing their pins. The history memory stands east of the row, flush with the south edge, with its pins facing west to the match logic. The control and datapath logic fills the band above the south row, with the stream logic under its pins in the north-west. The ring enters on the west edge and leaves on the east edge within the height of the south row, and its 288 wires cross on M6 over the macros. M8 and M9 carry only power.
 
-``clk_core`` has its root at its north pin near the middle. The tree is balanced over the flip-flops, gated branches included, to 80 ps of skew and 350 ps of insertion delay. The SRAM clock pins hang on the register tree early of the flop mean by a stated offset. ``clk_ring`` has its root at its north pin with a trunk on M7 to the middle of the south row and M6 to the two ring columns. Every clock net from a root to the inputs of the last buffer level is routed on M6 and M7. Clock pins see at most 60 ps of transition, data pins 120 ps.
+``clk_core`` has its root at its north pin near the middle. The tree is balanced over the flip-flops, gated branches included, to 80 ps of skew and 350 ps of insertion delay. The SRAM clock pins hang on the register tree early of the flop mean by a stated offset, within 20 ps: 80 ps at the slow corner and 50 ps at the fast corner. The offset is the delay of the tree levels that the macros skip, so it shrinks with the cell delays from one corner to the other, and it is stated for each corner. ``clk_ring`` has its root at its north pin with a trunk on M7 to the middle of the south row and M6 to the two ring columns. Every clock net from a root to the inputs of the last buffer level is routed on M6 and M7. Clock pins see at most 60 ps of transition, data pins 120 ps.

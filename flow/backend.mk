@@ -8,9 +8,13 @@ FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 8
 PLACE_DENSITY ?= 0.55
 HOLD_MARGIN ?= 15
-SRAM_CLOCK_OFFSET ?= 70
+ECO_HOLD_MARGIN ?= 5
+# The SRAM clock pins' offset ahead of the clk_core flop mean, stated for each corner in ps.
+# It is the delay of the tree levels that the macros skip, which shrinks with the cell delays.
+SRAM_CLOCK_OFFSET_SLOW ?= 80
+SRAM_CLOCK_OFFSET_FAST ?= 50
 
-export FLOW_DIR FLOW_SDC FUNC_SDC FLOW_THREADS ROUTE_THREADS PLACE_DENSITY HOLD_MARGIN SRAM_CLOCK_OFFSET
+export FLOW_DIR FLOW_SDC FUNC_SDC FLOW_THREADS ROUTE_THREADS PLACE_DENSITY HOLD_MARGIN ECO_HOLD_MARGIN SRAM_CLOCK_OFFSET_SLOW SRAM_CLOCK_OFFSET_FAST
 
 BACKEND_COMMON := flow/corners.tcl $(FLOW_SDC) $(FUNC_SDC) build/grade/grade.tcl
 LOG_DIR := $(FLOW_DIR)/logs

@@ -97,6 +97,167 @@ proc recover_slvt {} {
   }
 }
 
+# DRIVERS OF LONG DATA NETS
+# Repair puts buffers on a long net where its estimate wants them, also over a macro, and
+# legalization then moves them up to 36 um into a channel. The route stage of run 3 so left
+# five BUFx3 repeaters driving 80 to 95 um of wire at up to 133 ps. Each driver of a data pin
+# that is over the given limit steps up its family, once a round, under whatever parasitics
+# the session has loaded. A driver outside the two families is listed and left.
+set drive_ladders {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+
+proc next_drive_master {master} {
+  if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_\w+)$} [$master getName] -> size family suffix]} {
+    return NULL
+  }
+  set ladder [dict get $::drive_ladders $family]
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0 || $index + 1 >= [llength $ladder]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]$suffix]
+}
+
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  set_max_transition $limit -data_path [all_clocks]
+  set path $::report_dir/slew_violators.rpt
+  report_check_types -max_slew -violators -digits 2 > $path
+  set_max_transition $::grade_data_transition [current_design]
+  set_max_transition $::grade_data_transition -data_path [all_clocks]
+  set channel [open $path]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    # Clock pins keep their own, lower limit and are the tree's business.
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin pin_limit slew]
+        && abs($pin_limit - $limit) < 0.5} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# Returns the instances that were resized. The caller estimates the parasitics again between
+# rounds through the estimate command that it gives, or gives none where the parasitics were read.
+proc upsize_slew_drivers {limit rounds estimate} {
+  set block [ord::get_db_block]
+  set resized {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violators [slew_violators $limit]
+    set changed {}
+    foreach entry $violators {
+      lassign $entry pin slew
+      set net [get_nets -of_objects [get_pins $pin]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts "slew $pin [format %.1f $slew] ps: no single driver, left"
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [dict exists $changed [$inst getName]]} {
+        continue
+      }
+      set master [next_drive_master [$inst getMaster]]
+      if {$master eq "NULL"} {
+        puts "slew $pin [format %.1f $slew] ps: driver [$inst getName] ([[$inst getMaster] getName]) has no larger size here, left"
+        continue
+      }
+      puts "slew $pin [format %.1f $slew] ps: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      dict set changed [$inst getName] 1
+      dict set resized [$inst getName] $inst
+    }
+    puts "driver sizing round $round: [llength $violators] pins over [format %.1f $limit] ps, [dict size $changed] drivers resized"
+    if {![dict size $changed]} {
+      break
+    }
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
+  }
+  return [dict values $resized]
+}
+
+# TRUNK NETS
+# A clock net that feeds no flop or macro clock pin is a trunk net, from a root to the inputs
+# of the last buffer level, clock gates included.
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Guide files hold a net's name, then its boxes between lines with an opening and a closing
+# bracket. The merged file takes each trunk net from the second file, all others from the
+# first, and a net missing from either stops the stage.
+proc read_guide_file {path} {
+  set channel [open $path]
+  set guides {}
+  set name {}
+  set body {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {$name eq ""} {
+      set name $line
+    } elseif {$line eq "("} {
+      set body {}
+    } elseif {$line eq ")"} {
+      dict set guides $name $body
+      set name {}
+    } else {
+      lappend body $line
+    }
+  }
+  close $channel
+  if {$name ne ""} {
+    error "guide file $path ends inside net $name"
+  }
+  return $guides
+}
+
+proc merge_trunk_guides {base trunk out} {
+  set base_guides [read_guide_file $base]
+  set trunk_guides [read_guide_file $trunk]
+  set taken 0
+  foreach name [trunk_nets] {
+    if {![dict exists $trunk_guides $name] || ![dict exists $base_guides $name]} {
+      error "trunk net $name has no guides in [expr {[dict exists $trunk_guides $name] ? $base : $trunk}]"
+    }
+    dict set base_guides $name [dict get $trunk_guides $name]
+    incr taken
+  }
+  set channel [open $out w]
+  dict for {name body} $base_guides {
+    puts $channel $name
+    puts $channel "("
+    puts $channel [join $body \n]
+    puts $channel ")"
+  }
+  close $channel
+  puts "trunk guides: $taken trunk nets from $trunk, [expr {[dict size $base_guides] - $taken}] other nets from $base"
+}
+
 # Each Vt needs fill of its own implant beside it
 set fill_cells {}
 foreach vt {L SL} {

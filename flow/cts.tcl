@@ -339,7 +339,7 @@ foreach group $gate_groups {
       lappend pins {*}[load_pins [[[$iterm getInst] findITerm GCLK] getNet]]
     }
   }
-  dict set taps [$group getName] [list [$group findITerm A] $pins 0.0 free]
+  dict set taps [$group getName] [list [$group findITerm A] $pins {slow 0.0 fast 0.0} free]
   dict set tap_points [$group getName] [$group getLocation]
 }
 
@@ -377,19 +377,24 @@ proc place_on_net {buffer point} {
   $buffer setPlacementStatus PLACED
 }
 
-# A repeater halfway to the loads keeps the slew of a long tap wire in bounds
-proc place_feed {feed repeater point} {
+# A repeater on a long tap wire keeps its slew in bounds. An SRAM gate's repeater stands
+# halfway, so that the feed and the repeater each drive half of the wire to a single pin. A
+# gate group's repeater stands amid its gates, so that the long wire ends on one input and
+# not on six gates: halfway, such repeaters drove 80 um of wire to their gates and left up
+# to 86.7 ps of slew (run 3).
+proc place_feed {feed repeater point fraction} {
   place_on_net $feed $point
   lassign [$feed getLocation] feed_x feed_y
   lassign $point target_x target_y
-  $repeater setLocation [expr {($feed_x + $target_x) / 2}] [expr {($feed_y + $target_y) / 2}]
+  $repeater setLocation [expr {round($feed_x + ($target_x - $feed_x) * $fraction)}] \
+    [expr {round($feed_y + ($target_y - $feed_y) * $fraction)}]
   $repeater setPlacementStatus PLACED
 }
 
 proc add_repeater {buffer} {
   set block [ord::get_db_block]
   set name [$buffer getName]_repeater
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   set output [[$buffer findITerm Y] getNet]
@@ -412,6 +417,11 @@ proc load_pins_of {net} {
   return $iterms
 }
 
+# The SRAM offset is stated for each corner. It is the delay of the tree levels that the
+# macros skip, so it shrinks with the cell delays at the fast corner, to about 0.6 of the
+# slow corner's in run 3, and one figure for both corners would leave a window too narrow
+# for any spread among the ten macros.
+set sram_offsets [list slow $::env(SRAM_CLOCK_OFFSET_SLOW) fast $::env(SRAM_CLOCK_OFFSET_FAST)]
 set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_feeds {}
@@ -438,18 +448,19 @@ foreach entry $sram_gates {
   [$repeater findITerm Y] connect $repeater_net
   [$gate findITerm CLK] connect $repeater_net
   [$feed findITerm A] connect [[[lindex $nearest 1] findITerm Y] getNet]
-  place_feed $feed $repeater [$gate getLocation]
+  place_feed $feed $repeater [$gate getLocation] 0.5
   lappend sram_feeds [list $feed $gate $macro $repeater]
-  dict set feed_repeaters [$feed getName] [list $repeater [$gate getLocation]]
-  dict set taps [$feed getName] [list [$feed findITerm A] [get_pins [$macro getName]/clk] $::env(SRAM_CLOCK_OFFSET) all]
+  dict set feed_repeaters [$feed getName] [list $repeater [$gate getLocation] 0.5]
+  dict set taps [$feed getName] [list [$feed findITerm A] [get_pins [$macro getName]/clk] $sram_offsets all]
 }
 
-# A tap's miss at each corner is its registers' mean arrival less the flop mean, plus the offset
+# A tap's miss at each corner is its registers' mean arrival less the flop mean, plus the
+# corner's offset
 proc tap_misses {tap} {
-  lassign $tap iterm pins offset reference
+  lassign $tap iterm pins offsets reference
   set misses {}
   foreach scene $::corner_scenes {
-    lappend misses [expr {[mean_arrival $pins $scene] - [dict get $::flop_means $reference $scene] + $offset}]
+    lappend misses [expr {[mean_arrival $pins $scene] - [dict get $::flop_means $reference $scene] + [dict get $offsets $scene]}]
   }
   return $misses
 }
@@ -471,9 +482,8 @@ proc update_flop_means {} {
   }
 }
 
-# A gate group that would hang more than 40 um from its new net gets a repeater on the way,
-# whose delay is read from an SRAM feed's repeater when the group weighs the move. The
-# repeater is a BUFx24, because a BUFx12 left 76 ps of slew at gates 84 um away.
+# A gate group that would hang more than 40 um from its new net gets a repeater amid its
+# gates, whose delay is read from an SRAM feed's repeater when the group weighs the move.
 set group_reach [expr {40 * $dbu}]
 for {set round 1} {$round <= 6} {incr round} {
   update_flop_means
@@ -512,7 +522,7 @@ for {set round 1} {$round <= 6} {incr round} {
       $iterm disconnect
       $iterm connect [lindex $path $best]
       if {$best_far} {
-        dict set feed_repeaters $name [list [add_repeater $buffer] [dict get $tap_points $name]]
+        dict set feed_repeaters $name [list [add_repeater $buffer] [dict get $tap_points $name] 1.0]
       }
       if {[dict exists $feed_repeaters $name]} {
         place_feed $buffer {*}[dict get $feed_repeaters $name]
@@ -544,6 +554,53 @@ while {[llength $idle]} {
   }
 }
 
+# CLOCK DRIVER SIZES
+# Extraction read clock slews of run 3 up to a quarter above this stage's estimate (86.7 ps
+# against 69.3), so each clock buffer whose loads see more than 46 ps here steps up a size,
+# up to four times. The SRAM feeds are left to their own sizing below, which aims them at
+# their window.
+set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+set clock_slew_aim 46.0
+
+proc size_clock_drivers {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set resized {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clkbuf* $name] || [regexp {^clkbuf_sram_[0-9]+$} $name]
+          || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [load_pins_of [[$inst findITerm Y] getNet]] {
+        set pin [pin_of $iterm]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= $::clock_slew_aim} {
+        continue
+      }
+      set index [lsearch -exact $::clock_ladder $size]
+      if {$index < 0 || $index + 1 >= [llength $::clock_ladder]} {
+        puts [format "clock driver %s %s: %.1f ps at its loads, no larger size" $name $size $worst]
+        continue
+      }
+      set larger [lindex $::clock_ladder [expr {$index + 1}]]
+      lappend resized [list $inst $larger]
+      puts [format "clock driver %s %s: %.1f ps at its loads, to %s" $name $size $worst $larger]
+    }
+    foreach entry $resized {
+      lassign $entry inst larger
+      $inst swapMaster [[ord::get_db] findMaster ${larger}_ASAP7_75t_L]
+    }
+    puts "clock sizing round $round: [llength $resized] buffers resized"
+    if {![llength $resized]} {
+      break
+    }
+  }
+}
+size_clock_drivers
 detailed_placement
 
 # SRAM FEED SIZES
@@ -569,7 +626,7 @@ foreach rise {0 1} {
     if {$rise && [llength $path] > 2} {
       [$feed findITerm A] disconnect
       [$feed findITerm A] connect [lindex $path 1]
-      place_feed $feed $repeater [$gate getLocation]
+      place_feed $feed $repeater [$gate getLocation] 0.5
     }
   }
   foreach size $feed_sizes {
@@ -589,7 +646,7 @@ foreach entry $sram_feeds {
   $feed swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
   [$feed findITerm A] disconnect
   [$feed findITerm A] connect $net
-  place_feed $feed $repeater [$gate getLocation]
+  place_feed $feed $repeater [$gate getLocation] 0.5
 }
 
 # The feeds load one another's nets, so each that still misses is then resized alone, feed
@@ -637,6 +694,17 @@ foreach entry $sram_feeds {
   lassign [tap_misses [dict get $taps [$feed getName]]] slow_miss fast_miss
   puts [format "%s fed by %s on %s, %+.1f ps slow and %+.1f ps fast from its target" \
     [$macro getName] [[$feed getMaster] getName] [[[$feed findITerm A] getNet] getName] $slow_miss $fast_miss]
+}
+
+# The feeds' sizes moved their nets' slews, so the other buffers are sized once more.
+size_clock_drivers
+detailed_placement
+update_flop_means
+puts [format "clk_core flop mean arrival %.1f ps slow, %.1f ps fast after sizing" [dict get $flop_means all slow] [dict get $flop_means all fast]]
+foreach entry $sram_feeds {
+  lassign $entry feed gate macro
+  lassign [tap_misses [dict get $taps [$feed getName]]] slow_miss fast_miss
+  puts [format "%s %+.1f ps slow and %+.1f ps fast from its target after sizing" [$macro getName] $slow_miss $fast_miss]
 }
 
 # CLOCK TRUNK LAYERS

@@ -36,7 +36,27 @@ recover_slvt
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# Legalization moves some of repair's buffers off the macros, and the nets that then run long
+# get stronger drivers. The aim lies 15% under the limit, as extraction read these nets up to
+# 4% slower than the global-route estimate (run 3).
+global_route -start_incremental
+upsize_slew_drivers [expr {0.85 * $grade_data_transition}] 6 -global_routing
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_sizing.rpt
+estimate_parasitics -global_routing
 stage_figures 6_2_global_route_repair
+
+# TRUNK GUIDES
+# The stock router left three trunk nets and a gate net of run 3 wholly on M4 and M5, although
+# they carry the clock layer range; the alternative router keeps every one of them on M6 and M7
+# on the same database. The trunk nets take their guides from it, and all other nets keep the
+# guides that repair was judged on.
+write_guides $flow_dir/6_fastroute.guide
+global_route -use_cugr
+write_guides $flow_dir/6_cugr.guide
+merge_trunk_guides $flow_dir/6_fastroute.guide $flow_dir/6_cugr.guide $flow_dir/6_merged.guide
+read_guides $flow_dir/6_merged.guide
 write_db $flow_dir/6_1_global_route.odb
 
 # ANTENNAS

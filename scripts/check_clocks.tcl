@@ -21,10 +21,11 @@ set sdc_dir [env_or CLOCK_SDC_DIR constraints]
 set flow_dir [env_or CLOCK_FLOW_DIR flow]
 
 # SRAM OFFSET SETTING
-# The flow's make settings give the offset that the tree builder aims for.
-proc sram_offset {} {
-  if {[info exists ::env(SRAM_CLOCK_OFFSET)] && $::env(SRAM_CLOCK_OFFSET) ne ""} {
-    return $::env(SRAM_CLOCK_OFFSET)
+# The flow's make settings give the offset that the tree builder aims for, one for each corner.
+proc sram_offset {corner} {
+  set name SRAM_CLOCK_OFFSET_[string toupper $corner]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
   }
   set path $::flow_dir/backend.mk
   if {[catch {open $path} channel]} {
@@ -32,7 +33,7 @@ proc sram_offset {} {
   }
   set text [read $channel]
   close $channel
-  if {[regexp -line {^SRAM_CLOCK_OFFSET\s*\?=\s*([0-9.]+)\s*$} $text -> value]} {
+  if {[regexp -line "^$name\\s*\\?=\\s*(\[0-9.\]+)\\s*\$" $text -> value]} {
     return $value
   }
   return ""
@@ -202,7 +203,10 @@ if {![file exists $db]} {
   puts "check_clocks: FAIL, no database $db"
   exit 1
 }
-set offset [sram_offset]
+set offsets {}
+foreach corner $corners {
+  dict set offsets $corner [sram_offset $corner]
+}
 set failures {}
 set worst_slew 0.0
 set worst_skew 0.0
@@ -216,6 +220,7 @@ foreach mode $modes {
     set trees 0
     set balanced 0
     set srams 0
+    set offset [dict get $offsets $corner]
     foreach line [split $output \n] {
       if {[regexp {^(OVER|SLEW|TREE|SRAM|ERROR|ESTIMATE) } $line]} {
         puts $line
@@ -246,7 +251,7 @@ foreach mode $modes {
       if {[regexp {^SRAM \S+ \S+ (\S+) arrival \S+ early ([0-9.-]+)} $line -> pin early]} {
         incr srams
         if {$offset eq ""} {
-          lappend failures "$mode $corner: no SRAM_CLOCK_OFFSET setting to judge $pin by"
+          lappend failures "$mode $corner: no SRAM_CLOCK_OFFSET_[string toupper $corner] setting to judge $pin by"
           continue
         }
         set miss [expr {abs($early - $offset)}]
@@ -281,5 +286,5 @@ if {[llength $failures]} {
   exit 1
 }
 set basis [expr {$spef_pattern eq "placement" ? " (parasitics estimated from placement)" : ""}]
-puts "check_clocks: PASS, slew under $transition_limit_ps ps, skew under $skew_limit_ps ps, insertion under $insertion_limit_ps ps, SRAM clocks within $offset +- $sram_window_ps ps early$basis"
+puts "check_clocks: PASS, slew under $transition_limit_ps ps, skew under $skew_limit_ps ps, insertion under $insertion_limit_ps ps, SRAM clocks within $sram_window_ps ps of their offsets ([join [lmap {corner value} $offsets {format "%s %s ps" $corner $value}] {, }])$basis"
 exit 0
