@@ -25,7 +25,7 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
-eco: $(FLOW_DIR)/7_eco.odb
+eco: $(FLOW_DIR)/7_eco2.odb
 final: $(FLOW_DIR)/final/cangas_cm.gds
 views: $(FLOW_DIR)/views/cangas_cm_slow.lib $(FLOW_DIR)/views/cangas_cm_fast.lib \
   $(FLOW_DIR)/views/cangas_cm_clock_layers.rpt
@@ -44,10 +44,15 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1
 
+# Two ECO rounds: the second reads the first's extraction, since a round judges its edits on
+# the parasitics that it read, and the nets that it routes again come out otherwise.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(BACKEND_COMMON)
-	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco.log 2>&1
+	ECO_IN=6_route ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco.log 2>&1
 
-$(FLOW_DIR)/final/cangas_cm.odb: $(FLOW_DIR)/7_eco.odb flow/final.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/7_eco2.odb: $(FLOW_DIR)/7_eco.odb flow/eco.tcl $(BACKEND_COMMON)
+	ECO_IN=7_eco ECO_OUT=7_eco2 $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco2.log 2>&1
+
+$(FLOW_DIR)/final/cangas_cm.odb: $(FLOW_DIR)/7_eco2.odb flow/final.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1
 
 $(FLOW_DIR)/final/cangas_cm.gds: $(FLOW_DIR)/final/cangas_cm.odb flow/gds.py

@@ -285,12 +285,27 @@ proc read_extracted_parasitics {spef} {
 }
 
 # REPORTS
-# Slew at every pin of the clock network at the slow corner, against the grade's limit
+# Slew at every pin of the clock network at the slow corner, against the grade's limit. The
+# timer's clock flag leaves out some pins of the tree, the inputs of the SRAM feeds among
+# them (run 4), so every pin of a net marked as a clock net counts as well.
 proc clock_slews {} {
   sta::set_cmd_scene [sta::find_scene [lindex $::flow_corners 0]]
   set worst 0.0
   set misses 0
+  set pins {}
   foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [dict values $pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set worst [expr {max($worst, $slew)}]
     if {$slew > $::grade_clock_transition} {
