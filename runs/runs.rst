@@ -14,6 +14,10 @@ run 3a  history upright, 37.3%   ECO, final    +43.5        0            +11.6  
 run 3   history upright, 37.3%   clock trees   +44.5        0            +14.9       0                               49,920 6,829.9
 run 3   history upright, 37.3%   global route  +34.5        0            +15.0       0           0                   50,118 6,845.9
 run 3   history upright, 37.3%   routed, final +78.4        0            +7.3        0           0        0          50,118 6,845.9
+run 4   history upright, 37.3%   clock trees   +48.1        0            +14.9       0                               50,080 6,842.8
+run 4   history upright, 37.3%   global route  +34.5        0            +14.5       0           0                   50,306 6,861.0
+run 4   history upright, 37.3%   routed        +62.1        0            -1.9        -3.5        0        0          50,306 6,861.0
+run 4   history upright, 37.3%   ECO, final    +62.1        0            +4.5        0           0        0          50,319 6,862.4
 ======= ======================== ============= ============ ============ =========== =========== ======== ========== ====== =============
 
-Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run3-signoff.txt``.
+Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off), ``run4.rst`` (trunk guides, long-net drivers, the SRAM offset by corner and the two ECO rounds). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run4-signoff.txt`` (run 3's in ``run3-signoff.txt``).
