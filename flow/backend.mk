@@ -6,6 +6,9 @@ OPENROAD_PYTHON ?= openroad -python -exit -threads 4
 KLAYOUT ?= klayout
 FLOW_THREADS ?= 4
 ROUTE_THREADS ?= 8
+# Trunk nets with less of their wire on the trunk layers are routed again after routing
+TRUNK_AIM_PCT ?= 99
+TRUNK_WINDOW_UM ?= 1.0
 PLACE_DENSITY ?= 0.55
 HOLD_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 5
@@ -14,17 +17,18 @@ ECO_HOLD_MARGIN ?= 5
 SRAM_CLOCK_OFFSET_SLOW ?= 80
 SRAM_CLOCK_OFFSET_FAST ?= 50
 
-export FLOW_DIR FLOW_SDC FUNC_SDC FLOW_THREADS ROUTE_THREADS PLACE_DENSITY HOLD_MARGIN ECO_HOLD_MARGIN SRAM_CLOCK_OFFSET_SLOW SRAM_CLOCK_OFFSET_FAST
+export FLOW_DIR FLOW_SDC FUNC_SDC FLOW_THREADS ROUTE_THREADS TRUNK_AIM_PCT TRUNK_WINDOW_UM PLACE_DENSITY HOLD_MARGIN ECO_HOLD_MARGIN SRAM_CLOCK_OFFSET_SLOW SRAM_CLOCK_OFFSET_FAST
 
 BACKEND_COMMON := flow/corners.tcl $(FLOW_SDC) $(FUNC_SDC) build/grade/grade.tcl
 LOG_DIR := $(FLOW_DIR)/logs
 
-.PHONY: scan place cts route eco final views image
+.PHONY: scan place cts route trunk eco final views image
 
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+trunk: $(FLOW_DIR)/6_trunk.odb
 eco: $(FLOW_DIR)/7_eco2.odb
 final: $(FLOW_DIR)/final/cangas_cm.gds
 views: $(FLOW_DIR)/views/cangas_cm_slow.lib $(FLOW_DIR)/views/cangas_cm_fast.lib \
@@ -44,12 +48,16 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1
 
+# Trunk nets under the aim are routed again alone, with every other net held.
+$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_route.odb flow/trunk.tcl flow/hold.tcl $(BACKEND_COMMON)
+	$(OPENROAD) flow/trunk.tcl > $(LOG_DIR)/6_trunk.log 2>&1
+
 # Two ECO rounds: the second reads the first's extraction, since a round judges its edits on
 # the parasitics that it read, and the nets that it routes again come out otherwise.
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(BACKEND_COMMON)
-	ECO_IN=6_route ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco.log 2>&1
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_trunk.odb flow/eco.tcl flow/eco_guides.tcl flow/hold.tcl $(BACKEND_COMMON)
+	ECO_IN=6_trunk ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco.log 2>&1
 
-$(FLOW_DIR)/7_eco2.odb: $(FLOW_DIR)/7_eco.odb flow/eco.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/7_eco2.odb: $(FLOW_DIR)/7_eco.odb flow/eco.tcl flow/eco_guides.tcl flow/hold.tcl $(BACKEND_COMMON)
 	ECO_IN=7_eco ECO_OUT=7_eco2 $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco2.log 2>&1
 
 $(FLOW_DIR)/final/cangas_cm.odb: $(FLOW_DIR)/7_eco2.odb flow/final.tcl $(BACKEND_COMMON)

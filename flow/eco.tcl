@@ -1,4 +1,6 @@
-source [file join [file dirname [info script]] corners.tcl]
+set flow_script_dir [file dirname [info script]]
+source [file join $flow_script_dir corners.tcl]
+source [file join $flow_script_dir hold.tcl]
 
 # A round reads one routed database with its extraction and writes the next. The first reads
 # the routing stage's, and the second the first round's, since a round judges its edits on
@@ -12,6 +14,12 @@ read_constraints
 set_wire_parasitics
 bar_cells
 set block [ord::get_db_block]
+# The same layer ranges and derating as the routing stage, for the nets that the round routes
+# again
+set_routing_layers -signal M2-M7 -clock [join $grade_trunk_layers -]
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # The routing stage's SPEF is read rather than extracted here, because extraction drops the
 # router's patches from the database that this stage writes back.
@@ -261,20 +269,21 @@ puts "[dict size $changed_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/${eco_out}_congestion.rpt
 
 # Trunk nets routed again take their guides from the alternative router, as in the route
-# stage. It found no guides for a new repeater's net on the first try (run 4, GRT-0076), so the
-# new cells get access points first. Should it still fail, the stock router's guides stand
-# for every net, and the log says so. The other trunk nets keep the routing stage's guides.
-# Their share of M6 and M7 still fell from 95.0% to 90.9% in run 6's round (91.1% when every
-# trunk net took new guides), so the loss comes from detailed routing, not the guides.
+# stage, made in a session of its own (eco_guides.tcl) from this round's database: the
+# detailed router's pin_access, which the alternative router needs for new cells (run 4,
+# GRT-0076 without it), leaves that router's whole design in the session, and detailed_route
+# then routed every net again, held ones too (26 GB and 250 violations halfway through its
+# first pass on run 6's database). Should the side session fail, the stock router's guides
+# stand for every net, and the log says so.
 if {$clock_nets_changed} {
   write_guides $flow_dir/${eco_out}_fastroute.guide
-  pin_access
+  write_db $flow_dir/${eco_out}_guides.odb
   if {[catch {
-    global_route -use_cugr
-    write_guides $flow_dir/${eco_out}_cugr.guide
+    exec env GUIDE_DB=$flow_dir/${eco_out}_guides.odb GUIDE_OUT=$flow_dir/${eco_out}_cugr.guide \
+      openroad -exit -no_init -threads $::env(FLOW_THREADS) [file join $flow_script_dir eco_guides.tcl] \
+      >& $report_dir/${eco_out}_guides.log
   } message]} {
-    puts "trunk guides: the alternative router failed ($message), the stock router's guides stand"
-    read_guides $flow_dir/${eco_out}_fastroute.guide
+    puts "trunk guides: the alternative router's session failed ([lindex [split $message \n] end]), the stock router's guides stand"
   } else {
     set routed_trunks {}
     foreach name [trunk_nets] {
@@ -286,12 +295,24 @@ if {$clock_nets_changed} {
       $flow_dir/${eco_out}_merged.guide $routed_trunks
     read_guides $flow_dir/${eco_out}_merged.guide
   }
+  file delete $flow_dir/${eco_out}_guides.odb
 }
 
+# Every net that the round did not route again is held, so that the router routes only the
+# changed nets and leaves all other wires as they were.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $changed_nets [$net getName]]} {
+    lappend held_nets $net
+  }
+}
+set held [hold_nets $held_nets]
+clear_access_points
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/${eco_out}_route_drc.rpt -verbose 1
 set_thread_count $::env(FLOW_THREADS)
 puts "router violations [detailed_route_num_drvs]"
+release_nets $held
 
 # FILL
 filler_placement $fill_cells
