@@ -98,10 +98,18 @@ proc hold_nets {nets} {
       odb::dbSBox_create $swire {*}$patch NONE
       incr shapes
     }
+    # The router reads no guides of a special net. They are kept, since a later round routes
+    # a net whose pins did not move from the guides in the database.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
     $net clearGuides
     $wire detach
     $net setSpecial
-    lappend held [list $net $wire]
+    lappend held [list $net $wire $guides]
   }
   odb::delete_dbWirePathItr $iterator
   puts "held nets: [llength $held] nets as $shapes special shapes"
@@ -141,13 +149,21 @@ proc clear_access_points {} {
 }
 
 proc release_nets {held} {
-  foreach pair $held {
-    lassign $pair net wire
+  set count 0
+  foreach entry $held {
+    lassign $entry net wire guides
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+      incr count
+    }
   }
-  puts "held nets: [llength $held] nets released with their own wires"
+  puts "held nets: [llength $held] nets released with their own wires and $count guides"
 }
 
 # A trunk net's share of wire on the trunk layers, from its path segments (vias add none)
