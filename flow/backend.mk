@@ -29,7 +29,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
 trunk: $(FLOW_DIR)/6_trunk.odb
-eco: $(FLOW_DIR)/7_eco2.odb
+eco: $(FLOW_DIR)/7_drc.odb
 final: $(FLOW_DIR)/final/cangas_cm.gds
 views: $(FLOW_DIR)/views/cangas_cm_slow.lib $(FLOW_DIR)/views/cangas_cm_fast.lib \
   $(FLOW_DIR)/views/cangas_cm_clock_layers.rpt
@@ -60,7 +60,11 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_trunk.odb flow/eco.tcl flow/eco_guides.tcl 
 $(FLOW_DIR)/7_eco2.odb: $(FLOW_DIR)/7_eco.odb flow/eco.tcl flow/eco_guides.tcl flow/hold.tcl $(BACKEND_COMMON)
 	ECO_IN=7_eco ECO_OUT=7_eco2 $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/7_eco2.log 2>&1
 
-$(FLOW_DIR)/final/cangas_cm.odb: $(FLOW_DIR)/7_eco2.odb flow/final.tcl $(BACKEND_COMMON)
+# The router's rule check on the rounds' wires, and a repair of the nets that it names
+$(FLOW_DIR)/7_drc.odb: $(FLOW_DIR)/7_eco2.odb $(FLOW_DIR)/6_trunk.odb flow/eco_drc.tcl flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
+	DRC_IN=7_eco2 DRC_OUT=7_drc DRC_REFERENCE=6_trunk $(OPENROAD) flow/eco_drc.tcl > $(LOG_DIR)/7_drc.log 2>&1
+
+$(FLOW_DIR)/final/cangas_cm.odb: $(FLOW_DIR)/7_drc.odb flow/final.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/8_final.log 2>&1
 
 $(FLOW_DIR)/final/cangas_cm.gds: $(FLOW_DIR)/final/cangas_cm.odb flow/gds.py

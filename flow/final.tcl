@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-read_design $flow_dir/7_eco2.odb
+read_design $flow_dir/7_drc.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set final_dir $flow_dir/final
