@@ -1,5 +1,5 @@
 Run 6: remote branches, a root buffer halfway and double-spaced trunks
-=====================================================================
+======================================================================
 
 Run 6 takes the clock transition misses of run 4. Synthesis, floorplan, power grid, scan and placement are run 4's (``build/run4`` copied to ``build/run6``). The tree stage, routing, the ECO rounds and the final stage follow the commit of this record. The result is not signed off: the clock checks now pass, but the trunk wire on M6 and M7 fell under its target.
 

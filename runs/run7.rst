@@ -1,0 +1,79 @@
+Run 7: held nets in the ECO rounds and a trunk stage
+====================================================
+
+Run 7 takes the trunk-layer miss of run 6. Synthesis, floorplan, power grid, scan, placement, the tree stage and routing are run 6's (``build/run6`` copied to ``build/run7`` up to ``6_route.odb``). The new trunk stage, the ECO rounds and the final stage follow commits 91f2184 and 7bcfc2b (held nets keep their guides).
+
+What run 6 left, and why
+------------------------
+
+Routing left 95.0% of the trunk wire on M6 and M7, and the first ECO round 90.9%. Trunk nets that the round had not touched came out with more M4 and M5, although their guides were the routing stage's. The round's log showed track assignment over the whole design: ``detailed_route`` on a routed database routes every regular net again, not only the nets whose wires the round removed.
+
+Two further causes showed in the wires of run 6's routed database (``6_route.odb``):
+
+- the router runs the legs between a trunk wire on M6 and the pins below it on M3 to M5, outside the guides, since that saves two vias. ``clknet_gates_8`` has a 2.5 um leg on M5 where its guides give M7, ``clknet_4_5_0_clk_core`` one of 2.6 um;
+- each pin of a trunk net is reached by a via stack whose landings jog on M2 to M4 by 0.1 to 0.5 um to meet the tracks above. The 97 trunk nets have 521 pins.
+
+Changes
+-------
+
+- **Held nets.** While ``detailed_route`` runs in an ECO round, every net that the round did not change is held: its wire is detached, each of its shapes (path segments, vias and the router's patches) stands as a special-wire shape of the net, and the net is marked special, so the router keeps clear of it and routes only the changed nets. Afterwards the shapes go, the net is a regular net again and its own wire and guides come back (``flow/hold.tcl``). Every patch in run 6's database follows a path's first point; any other encoding stops the stage.
+- **Access points.** With nets held, the router's write-back crashed in ``dbITerm::setAccessPoint`` on the routing stage's access-point catalog (first trial below). The catalog is cleared before the router runs, and the router makes access points again for the pins that it routes to.
+- **ECO trunk guides in a session of their own.** The alternative global router needs the detailed router's ``pin_access`` for new cells (run 4, GRT-0076). Run in the round's session, ``pin_access`` left the detailed router's whole design there, and ``detailed_route`` then routed every net again (26 GB and 250 violations halfway through its first pass, stopped). Without it the alternative router failed, and the leaf net of run 6's 69.8 ps pin took the stock guides round the north of the tables again (68.0 ps). The round now writes its database, and ``flow/eco_guides.tcl`` makes the access points and guides in a session of its own.
+- **Trunk stage.** ``flow/trunk.tcl`` (``make trunk``, ``6_trunk.odb``) routes every trunk net under 99% on M6 and M7 again alone, all other nets held, with M3 to M5 blocked over the core except in windows of 1 um round the pins of those nets. The blockages go once the router is done.
+- The ECO rounds set the routing stage's layer ranges and derating before their incremental global routing; they had used the router's defaults.
+
+Trials on run 6's routed database
+---------------------------------
+
+Each trial ran in ``build/exp`` on a copy of run 6's ``6_route.odb``.
+
+============================================== ========== ========= ======================== =======================
+Trial                                          Time       Router    Trunk wire on M6/M7      Note
+============================================== ========== ========= ======================== =======================
+38 trunk nets under 92% routed again, held     10 min     0         95.01% to 95.08%         first try crashed in the write-back
+97 trunk nets under 99%, M3-M5 windows of 1 um 50 min     0         95.01% to 95.39%         the trunk stage's form
+ECO round, held, guides in its own session     9 min      0         95.1%                    CUGR failed: 68.0 ps clock pin left
+============================================== ========== ========= ======================== =======================
+
+A window of 0.6 um was started beside the 1 um one and stopped after its first pass (273 violations, against 269) to free the cores; its share is not known. Without blockages the re-routed nets kept their legs on M3 to M5: the guides alone do not keep the router on the trunk layers.
+
+Trunk stage
+-----------
+
+The stage routed the 97 trunk nets under 99% again. Detailed routing went 269, 66, 18, 7, 6, 6 and 0 violations in seven passes, 43.7 min with 8 threads for the router. The trunk share rose from 95.01% to 95.39% (4,959 um). What stays off M6 and M7 is the via stacks' jogs inside the windows: 34 um on M2, 82 um on M3, 79 um on M4 and 28 um on M5, about 0.4 um a pin. On the extraction (``6_trunk.figures``): setup +83.8 ps, fast-corner hold +3.5 ps, the one clock pin of run 6 still at 69.8 ps (its net was at 99.3% and not routed again).
+
+The stage as first run cleared the guides of held nets in the database it wrote, and the first ECO round then stopped: a trunk net whose driver it resized had no guides (``clknet_leaf_2_clk_core``), since the incremental global router routes again only nets whose pins moved to another cell of its grid. ``hold_nets`` now keeps each held net's guides and ``release_nets`` restores them. The stage's database was given back the routing stage's guides for the nets that had none (``build/exp/copy_guides.py``, 51,485 nets, 458,794 guides): the held nets' guides are the routing stage's, and the re-routed nets kept theirs. The stage was then run again from run 6's ``6_route.odb`` with the fixed procedures (commit 7bcfc2b, ``build/exp/trunkcheck``, 40 min beside the ECO rounds and ``signoff``). It wrote a database byte-identical to the patched one, so ``make`` rebuilds run 7's from the committed files.
+
+ECO and final
+-------------
+
+=========================== =========================== ===========================
+                            Round 1                     Round 2
+=========================== =========================== ===========================
+Before                      setup +83.8 ps, hold +3.5   setup +84.4 ps, hold +7.4
+                            ps, 9 data pins over 120    ps, 2 data pins over 120
+                            ps, one clock pin 69.8 ps   ps
+Edits                       ``clkbuf_leaf_2_clk_core``  12 driver steps in six
+                            BUFx10 to BUFx12, 59        rounds (4 pins over 108 ps
+                            driver steps in six rounds  at the start); repair_design
+                            (19 pins over 108 ps at     then found one slew miss and
+                            the start), 3 hold buffers  changed no cell
+Nets routed again           42 (router: 3, 4, 0)        8 (router: 0)
+Nets held                   51,543                      51,577
+Time                        12.9 min                    4.4 min
+After (extracted)           setup +84.4 ps, hold +7.4   setup +84.4 ps, hold +7.4
+                            ps, worst clock pin 50.5 ps ps, no pin over its limit
+=========================== =========================== ===========================
+
+Round 1's trunk guides came from the side session (two trunk nets routed again). The leaf net took the straight way over the tables again. Run 6's two rounds took 61 and 55 min.
+
+The final stage took 1.9 min. On the final database (``8_final.figures``): setup +84.4 ps, fast-corner hold +7.4 ps, 50,320 cells, 6,865.9 um2 of cells, worst clock pin 50.5 ps, no electrical violator. ``check_trunk_layers.py`` gives 95.4% of 4,908 um on M6 and M7.
+
+First sign-off and the rule check of the ECO wires
+--------------------------------------------------
+
+``signoff run`` on that final database (``build/signoff/run7``, 28 min with 8 cores) ended ``SIGNOFF FAIL``: ``routing`` and ``drc`` each found two corner-spacing misses, on M2 between ``net11038`` and ``net19483`` at (65.26, 67.56) um and on M3 between ``_04123_`` and ``net10930`` at (62.81, 66.79) um (M2.S.6 and M3.S.6 in the deck). ``faults`` failed only because the trunk fault's pending row was no longer needed: the trunk check now passes on the clean copy and fails on the damaged one. Every other check passed, setup +84.4 ps and hold +7.4 ps among them.
+
+``net19483`` is a hold buffer's net of round 1 and ``_04123_`` a net that the round routed again; the other two were held. The router counted no violation there: it does not judge corner spacing between a wire that it routes and a held net's shapes. The router's own rule check (``drt::check_drc``) on the rounds' database, in a session of its own, gave 630 markers over the block (445 end-of-line keep-out, 114 metal spacing, 35 end-of-line spacing, 32 corner spacing, 4 minimum width; 4.2 min), of which exactly these two name a net that the rounds routed.
+
+A first remedy routed again every net within 1 um of a changed net's guides (2,155 nets, trunk nets held). Its router went 1,652, 502, 343, 33, 20, 17, 17 and then stayed between 7 and 10 violations on M2 (metal spacing, end-of-line keep-out) against held shapes that it cannot move; it was stopped after 14 passes, and its log was overwritten. The stage ``flow/eco_drc.tcl`` (``7_drc.odb``) takes the other way: it runs the rule check in a side session, takes the markers that name a net whose wire differs from the trunk stage's, and routes the nets of those markers again with every other net held, each pass in a session of its own (``flow/drc_repair.tcl``), until no marker names such a net, for at most four passes; it fails otherwise.

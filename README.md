@@ -2,7 +2,7 @@
 
 Cangas-CM is one engine of an archive compression card. It codes independent blocks of up to 64 KB bit by bit with three hashed context models (orders 2, 3 and 4), a match model over an 8 KB history with SEC-DED, an eight-input mixer, an adaptive probability map and a 32-bit binary arithmetic coder. Blocks arrive on a 64-bit AXI4-Stream and leave on a 32-bit AXI4-Stream with a status packet each. A 288-bit return ring of the neighbouring engines passes through on its own clock. The block is closed flat in ASAP7 as one level, `cangas_cm`, with ten SRAM macros and about 50,000 cells, at 800 MHz at the slow corner under a ten-year aging grade.
 
-![Routed layout of run 6, with the supply layers M8 and M9 hidden](runs/layout.png)
+![Routed layout of run 7, with the supply layers M8 and M9 hidden](runs/layout.png)
 
 **The block is not signed off.** The whole `signoff` run on run 6 passes 28 checks and ends in `SIGNOFF OPEN`: `faults` stays open, because the own trunk check fails on the clean copy (90.9% of trunk wire on M6 and M7 against 95%, runs/run6.rst). Every clock pin now meets 60 ps, and the clock check's own fault entry passes. The figures below come from the runs named in the table. Open items are listed in `signoff/pending` and at the end of this page.
 
@@ -92,7 +92,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 |---|---|
 | `make test` | `signoff run signoff/cangas_cm.toml --only lock,design,bench,coverage,mutants` |
 | `make ci` | the test command of CI: `make test`, then the flow through global placement, `signoff --early` on the placed database and the floorplan and scan check |
-| `make route`, `make eco`, `make final`, `make views`, `make image` | the back end to a routed database, the two ECO rounds on it (the second on the first's extraction), the final database and GDS, the hand-off views and the layout picture |
+| `make route`, `make trunk`, `make eco`, `make final`, `make views`, `make image` | the back end to a routed database, the trunk stage (trunk nets under 99% on M6/M7 routed again behind pin windows), the two ECO rounds (the second on the first's extraction, untouched nets held) and the router's rule check of their wires with its repair passes, the final database and GDS, the hand-off views and the layout picture |
 | `make check-own` | the project's own checks on the final layout |
 | `make signoff` | everything from a clean checkout, then the whole `signoff` run and the own checks; either one failing fails it |
 | `make cases` | regenerates `tests/cases/` from the model |
