@@ -77,3 +77,66 @@ First sign-off and the rule check of the ECO wires
 ``net19483`` is a hold buffer's net of round 1 and ``_04123_`` a net that the round routed again; the other two were held. The router counted no violation there: it does not judge corner spacing between a wire that it routes and a held net's shapes. The router's own rule check (``drt::check_drc``) on the rounds' database, in a session of its own, gave 630 markers over the block (445 end-of-line keep-out, 114 metal spacing, 35 end-of-line spacing, 32 corner spacing, 4 minimum width; 4.2 min), of which exactly these two name a net that the rounds routed.
 
 A first remedy routed again every net within 1 um of a changed net's guides (2,155 nets, trunk nets held). Its router went 1,652, 502, 343, 33, 20, 17, 17 and then stayed between 7 and 10 violations on M2 (metal spacing, end-of-line keep-out) against held shapes that it cannot move; it was stopped after 14 passes, and its log was overwritten. The stage ``flow/eco_drc.tcl`` (``7_drc.odb``) takes the other way: it runs the rule check in a side session, takes the markers that name a net whose wire differs from the trunk stage's, and routes the nets of those markers again with every other net held, each pass in a session of its own (``flow/drc_repair.tcl``), until no marker names such a net, for at most four passes; it fails otherwise.
+
+The stage took 18.4 min on run 7's rounds (each rule check about 4 min):
+
+======= ========================== ====================================================
+Check   Markers (naming ECO nets)  Pass after it
+======= ========================== ====================================================
+1       630 (2)                    ``_04123_``, ``net10930``, ``net11038``, ``net19483``
+                                   routed again, no router violation
+2       629 (1)                    a new corner-spacing miss between the re-routed
+                                   ``net10930`` and the held ``net15188``: both routed
+                                   again, no router violation
+3       628 (0)                    none
+======= ========================== ====================================================
+
+Its extraction (``7_drc.figures``) equals round 2's: setup +84.4 ps, fast-corner hold +7.4 ps, 50,320 cells, worst clock pin 50.5 ps. The final stage reads its database.
+
+Final, own checks and sign-off
+------------------------------
+
+The final stage, the GDS and the views were made again from ``7_drc.odb``. ``make check-own`` on the final database passed every check:
+
+============================ ============== ============== ==========
+Figure                       run 6          run 7          Target
+============================ ============== ============== ==========
+Clock pins over 60 ps, SS    0 (50.5 ps)    0 (50.5 ps)    0
+clk_core skew                39.8 ps        40.1 ps        80 ps
+Insertion delay              287.9 ps       286.8 ps       350 ps
+SRAM window miss             13.4 ps        13.7 ps        20 ps
+Trunk wire on M6 and M7      90.9%          95.4%          95%
+SLVT share                   6.5%           6.5%           25%
+Scan chains shifting         10 of 10       10 of 10       10
+============================ ============== ============== ==========
+
+``signoff run signoff/cangas_cm.toml --record -j 10`` on it (``build/signoff/run7b``) took 26 min and ended::
+
+    PASS  routing      5 of 5 items passed, 858 s
+    PASS  drc          3 of 3 items passed, 1252 s
+    PASS  faults       6 of 6 items passed, 330 s
+    SIGNOFF PASS cangas_cm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The trunk check's fault entry now passes: the check passes on the clean copy and fails on the copy with trunks moved to low layers. ``signoff.csv`` holds the figures of this run, and ``run7-signoff.txt`` its check lines with the own checks' results.
+
+================================ ============================== ==============================
+Figure                           run 6                          run 7
+================================ ============================== ==============================
+Setup slack, func SS             +83.5 ps                       +84.4 ps
+Hold slack, worst (FF)           +6.4 ps                        +7.4 ps
+Clock skew (signoff's)           43.5 ps                        43.7 ps
+Clock latency (signoff's)        270.2 ps                       269.5 ps
+Port skew (signoff's)            20.8 ps                        21.3 ps
+Worst slew at SS (any pin)       115.0 ps (a data pin)          109.5 ps (a data pin)
+DRC, router violations           0, 0                           0, 0
+IR drop                          1.61% (11.3 mV)                1.61% (11.3 mV)
+Power                            33.1 mW                        33.1 mW
+Cell area                        6,649 um2                      6,649 um2
+================================ ============================== ==============================
+
+What we would fix next
+----------------------
+
+- Trunk margin: 0.4 points. What stays off M6 and M7 is the via stacks' jogs at the 521 trunk pins; a tree with fewer, longer trunk nets, or pin windows on M2 as well, would give more.
+- The ECO's neighbours: the rule-check stage mends what the router does not judge against held shapes, pass by pass. Holding nets as fixed shapes that the router judges in full would make it unnecessary.
+- The remote-branch feeds should still line up with their repeaters before they cross the tables; the ECO's driver step mends the one crossing that routing sends round the north.

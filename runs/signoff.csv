@@ -8,7 +8,7 @@ cangas_cm,exceptions,9
 cangas_cm,hold_slack_ns,0.007372
 cangas_cm,max_delays_ns,1
 cangas_cm,period_ns,1.25
-cangas_cm,power_mw,33.0501
+cangas_cm,power_mw,33.05
 cangas_cm,setup_slack_ns,0.084365
 cangas_cm,synth_cells,42094
 cangas_cm,timed_endpoints,28665

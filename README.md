@@ -4,34 +4,34 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 
 ![Routed layout of run 7, with the supply layers M8 and M9 hidden](runs/layout.png)
 
-**The block is not signed off.** The whole `signoff` run on run 6 passes 28 checks and ends in `SIGNOFF OPEN`: `faults` stays open, because the own trunk check fails on the clean copy (90.9% of trunk wire on M6 and M7 against 95%, runs/run6.rst). Every clock pin now meets 60 ps, and the clock check's own fault entry passes. The figures below come from the runs named in the table. Open items are listed in `signoff/pending` and at the end of this page.
+**The block is signed off on run 7.** The whole `signoff` run on run 7's final database (commit a6e97c6) passes all 29 applicable checks and ends in `SIGNOFF PASS cangas_cm` (runs/run7-signoff.txt), and the project's own checks pass on the same layout. One target of the requirements stays open beside it: the starting utilization is 37.3% against 52% (`signoff/pending`, design review D4). The figures below come from the runs named in the table, and the remaining weaknesses are listed at the end of this page.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, byte cycles (4 KB block) | at most 82 | 81 (80.01 before rounding up) | `signoff`, run 6 |
-| Bench and gate simulations, all ten runs | pass | pass on the synthesized and the final netlist, 20 of 20 | `signoff`, run 6 |
-| Coverage, lines and branches | 90% | 99.1% of lines, 98.0% of branches | `signoff`, run 6 |
-| Mutants | 85% of all, 70% of control | pass, 30 of 30 and 19 of 20 caught (one survivor, below) | `signoff`, run 6 |
-| Cells after synthesis (MIXER_INPUTS 8) | about 50,000, at most 150,000 | 42,094 (signoff's count), 50,319 placed after routing | run 6 |
-| Outline | 2:1 | 2.000:1, core 333.72 x 166.86 um | run 6 |
-| Starting utilization | 52% | 37.3% (open) | run 6 |
-| Setup slack, slow corner | 0 | +83.5 ps (func, SS) | `signoff`, run 6 |
-| Hold slack, every mode and corner | 0 | +6.4 ps (func, FF); every mode and corner passes | `signoff`, run 6 |
-| Slew, capacitance, fanout | Liberty, 120 ps | pass; no pin over 120 ps (nine data pins before the ECO), worst 115.0 ps at a data pin | `signoff`, run 6 |
-| Router violations, opens, shorts | 0 | 0, 0, 0 | `signoff`, run 6 |
-| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes | `signoff`, run 6 |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, run 6 |
-| Static IR drop | 3% | 1.61% (11.3 mV) | `signoff`, run 6 |
-| Power on the workload | | 33.1 mW, of which 19.6 mW macros and 3.1 mW clock | `signoff`, run 6 |
-| SLVT share | at most 25% | 6.5% | `check_vt_share.py`, run 6 |
-| Clock transition at every clock pin | 60 ps | 50.5 ps worst at SS (clk_core), clk_ring 38.4 ps | `check_clocks.tcl`, run 6 |
-| clk_core insertion delay | 350 ps | 287.9 ps | `check_clocks.tcl`, run 6 |
-| clk_core skew over the flops | 80 ps | 39.8 ps | `check_clocks.tcl`, run 6 |
-| SRAM clock window | early by 80 ps (SS) and 50 ps (FF), within 20 ps | within 13.4 ps | `check_clocks.tcl`, run 6 |
-| Clock trunk wire on M6/M7 | 95% | 90.9% on the final database (open; 95.0% after routing) | `check_trunk_layers.py`, run 6 |
-| Scan chains | ten, every one shifts | pass, 10 chains, 5,045 flops, on the final netlist | `check_scan_shift.py`, run 6 |
+| Bench, byte cycles (4 KB block) | at most 82 | 81 (80.01 before rounding up) | `signoff`, run 7 |
+| Bench and gate simulations, all ten runs | pass | pass on the synthesized and the final netlist, 20 of 20 | `signoff`, run 7 |
+| Coverage, lines and branches | 90% | 99.1% of lines, 98.0% of branches | `signoff`, run 7 |
+| Mutants | 85% of all, 70% of control | pass, 30 of 30 and 19 of 20 caught (one survivor, below) | `signoff`, run 7 |
+| Cells after synthesis (MIXER_INPUTS 8) | about 50,000, at most 150,000 | 42,094 (signoff's count), 50,320 placed after routing | run 7 |
+| Outline | 2:1 | 2.000:1, core 333.72 x 166.86 um | run 7 |
+| Starting utilization | 52% | 37.3% (open) | run 7 |
+| Setup slack, slow corner | 0 | +84.4 ps (func, SS) | `signoff`, run 7 |
+| Hold slack, every mode and corner | 0 | +7.4 ps (FF); every mode and corner passes | `signoff`, run 7 |
+| Slew, capacitance, fanout | Liberty, 120 ps | pass; no pin over 120 ps (nine data pins before the ECO), worst 109.5 ps at a data pin (SS) | `signoff`, run 7 |
+| Router violations, opens, shorts | 0 | 0, 0, 0 | `signoff`, run 7 |
+| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes (run 7's first form had two corner-spacing misses, repaired by stage `7_drc`) | `signoff`, run 7 |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, run 7 |
+| Static IR drop | 3% | 1.61% (11.3 mV) | `signoff`, run 7 |
+| Power on the workload | | 33.1 mW, of which 19.6 mW macros and 3.1 mW clock | `signoff`, run 7 |
+| SLVT share | at most 25% | 6.5% | `check_vt_share.py`, run 7 |
+| Clock transition at every clock pin | 60 ps | 50.5 ps worst at SS (clk_core) | `check_clocks.tcl`, run 7 |
+| clk_core insertion delay | 350 ps | 286.8 ps | `check_clocks.tcl`, run 7 |
+| clk_core skew over the flops | 80 ps | 40.1 ps | `check_clocks.tcl`, run 7 |
+| SRAM clock window | early by 80 ps (SS) and 50 ps (FF), within 20 ps | within 13.7 ps | `check_clocks.tcl`, run 7 |
+| Clock trunk wire on M6/M7 | 95% | 95.4% on the final database (95.0% after routing, 95.39% after the trunk stage) | `check_trunk_layers.py`, run 7 |
+| Scan chains | ten, every one shifts | pass, 10 chains, 5,045 flops, on the final netlist | `check_scan_shift.py`, run 7 |
 
 The level is flat and the only level, so its timing is the flat timing. `signoff` times it at the slow, typical and fast corners in both modes (`func`, `shift`) from its own extraction. Paths that touch the SRAMs rest on their typical-only Liberty views and are estimates.
 
@@ -43,14 +43,14 @@ The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. The first full pas
 
 `signoff` judges the design. The scripts in `scripts/` cover the targets that it does not measure. Each is made to fail on a damaged input by a `[[fault]]` entry of the sign-off configuration (patches and damaging scripts in `tests/faults/`), and `make signoff` fails when one of them fails.
 
-| Check | Target | Result on run 6 | Seen to fail |
+| Check | Target | Result on run 7 | Seen to fail |
 |---|---|---|---|
 | `check_floorplan.py` (CI) | outline, utilization, macro places and orientations, keep-outs, channels, pin sides and layers, routing layers, ten scan chains | pass, utilization open (37.3%) | on a table turned MY, and on cells in keep-outs before legalization |
 | `flow/ci_place.tcl` (CI) | no unconstrained point, no unmatched constraint, legal macros, every supply pin connected | pass in CI | on buffers left off the supply nets (first CI trial) |
 | `check_xprop.py` | no unknown control output after reset, four-state Icarus on the synthesized netlist | pass, 298 clk_core and 374 clk_ring cycles | on a netlist with the core synchronizer's set cut |
 | `check_scan_shift.py` | every chain shifts, on the final netlist | pass, 10 of 10 chains | on a chain with one scan input tied low |
-| `check_clocks.tcl` | 60 ps at every clock pin, 80 ps skew, 350 ps insertion, SRAM window, each mode and corner, extracted | pass: worst slew 50.5 ps, skew 39.8 ps, insertion 287.9 ps, SRAM clocks within 13.4 ps | by `signoff`'s fault entry on run 6 (a weak leaf buffer), and on the real misses of runs 3 and 4 |
-| `check_trunk_layers.py` | 95% of trunk wire on M6 and M7 (the clock-layer report of the hand-off) | fail, 90.9% | by `signoff`'s fault entry on run 4 (trunks moved to low layers), by hand on a routed trial database (0.0%), and on run 6's real miss |
+| `check_clocks.tcl` | 60 ps at every clock pin, 80 ps skew, 350 ps insertion, SRAM window, each mode and corner, extracted | pass: worst slew 50.5 ps, skew 40.1 ps, insertion 286.8 ps, SRAM clocks within 13.7 ps | by `signoff`'s fault entry on run 7 (a weak leaf buffer), and on the real misses of runs 3, 4 and 6 |
+| `check_trunk_layers.py` | 95% of trunk wire on M6 and M7 (the clock-layer report of the hand-off) | pass, 95.4% of 4,908 um | by `signoff`'s fault entry on run 7 (trunks moved to low layers), by hand on a routed trial database (0.0%), and on run 6's real miss (90.9%) |
 | `check_vt_share.py` | SLVT at most 25% of cells | pass, 6.5% | on a netlist turned to SLVT (100%) |
 
 ## Hand-off views
@@ -102,10 +102,12 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 ## Open items
 
 - Starting utilization is 37.3% against 52%. The history memory turned R90 has no pin access, and upright its length sets the height of the 2:1 core (runs/trial1-r90.rst, design review D4). It stands in `signoff/pending`.
-- Trunk wire is 90.9% on M6 and M7 on run 6, against 95%. Routing left 95.0%, and the ECO round's detailed routing routed the double-spaced trunk nets that it had not touched again with more M4 and M5 (runs/run6.rst). The spacing rule should cover only M6 and M7, and the ECO should leave untouched trunk nets alone; neither has been run. The trunk check and its `[[fault]]` entry stand in `signoff/pending`.
+- Trunk wire, closed on run 7 with 0.4 points to spare: 95.4% on M6 and M7. The ECO rounds hold every net that they do not change, and the trunk stage routes the trunk nets under 99% again behind pin windows (runs/run7.rst). What stays off M6 and M7 is mostly the via stacks' jogs at the 521 pins of the trunk nets, about 0.4 um a pin; more margin needs fewer trunk pins or another tree topology. The double spacing of the trunk nets on every layer was kept.
+- The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the ECO's wires get the router's rule check and up to four repair passes (stage `7_drc`). That check reports 628 markers over the whole final layout (end-of-line keep-out, metal spacing and others) on nets that no ECO touched; the stage acts only on markers that name a net that the ECO routed, and `signoff`'s routing and DRC checks pass on the layout. The other markers were not looked into.
 - Clock transition, closed on run 6: the leaf buffers and gate groups across the context tables from their drivers are taps with a repeater at the channel's edge, the clk_core root buffer stands halfway down the root wire, and the trunk nets are double-spaced. The worst clock pin is 50.5 ps at the slow corner. One crossing routed round the tables read 69.8 ps after routing, and the ECO's driver step sent it straight; the tree stage should line such feeds up with their repeaters itself.
 - The SRAM offset is stated for each corner, 80 ps at the slow corner and 50 ps at the fast corner, since it is the delay of tree levels and shrinks with the cell delays. With one figure for both corners the window could not be met (run 3: 44.4 to 92.1 ps early against 70 ps).
 - The supply via stacks are cut to seven rows in the final stage, on the routed database. The grid script should draw them so.
 - One mutant survives: bit 6 of the uncorrectable-error count stuck at 0. It needs 64 uncorrectable reads in one block, and the documented injection gives at most three: beat 3 arms one mask for history word 0 of the next block, every such block rewrites that word at its byte 3, and a read of it needs a pointer at positions 0 to 3, which the position table holds only a few times before each entry is overwritten. The bench's `frozen` case (mixer rate 0) catches the lane-5 Booth-digit mutant, and the context-table model's check of read and write-back pairs catches a table chip enable stuck high.
 - The match model's position-table index is bits 15:10 of the order-4 hash. The low half of a product depends only on the low half of its factors, so the index follows the two newest bytes and the seed's low half: the match lookup is order 2 in effect. It is exact against the model but weaker than an order-4 index.
 - The bench's runs took 24.6 s together in run 6's `signoff` run and up to 120 s on a loaded machine, against the 40 s that `signoff` advises.
+- `signoff`'s DRC judges a sample of the die's windows (126 of 630 on run 7); the other windows were not checked by it.
