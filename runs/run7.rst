@@ -11,7 +11,7 @@ Routing left 95.0% of the trunk wire on M6 and M7, and the first ECO round 90.9%
 Two further causes showed in the wires of run 6's routed database (``6_route.odb``):
 
 - the router runs the legs between a trunk wire on M6 and the pins below it on M3 to M5, outside the guides, since that saves two vias. ``clknet_gates_8`` has a 2.5 um leg on M5 where its guides give M7, ``clknet_4_5_0_clk_core`` one of 2.6 um;
-- each pin of a trunk net is reached by a via stack whose landings jog on M2 to M4 by 0.1 to 0.5 um to meet the tracks above. The 97 trunk nets have 521 pins.
+- each pin of a trunk net is reached by a via stack whose landings jog on M2 to M4 by 0.1 to 0.5 um to meet the tracks above. The 97 trunk nets under 99% have 521 pins.
 
 Changes
 -------
@@ -32,10 +32,10 @@ Trial                                          Time       Router    Trunk wire o
 ============================================== ========== ========= ======================== =======================
 38 trunk nets under 92% routed again, held     10 min     0         95.01% to 95.08%         first try crashed in the write-back
 97 trunk nets under 99%, M3-M5 windows of 1 um 50 min     0         95.01% to 95.39%         the trunk stage's form
-ECO round, held, guides in its own session     9 min      0         95.1%                    CUGR failed: 68.0 ps clock pin left
+ECO round, held, no ``pin_access``             9 min      0         95.1%                    CUGR failed: 68.0 ps clock pin left
 ============================================== ========== ========= ======================== =======================
 
-A window of 0.6 um was started beside the 1 um one and stopped after its first pass (273 violations, against 269) to free the cores; its share is not known. Without blockages the re-routed nets kept their legs on M3 to M5: the guides alone do not keep the router on the trunk layers.
+The guide session alone (``flow/eco_guides.tcl`` on run 6's routed database) took 6 min and wrote every net's guides. A window of 0.6 um was started beside the 1 um one and stopped after its first pass (273 violations, against 269) to free the cores; its share is not known. Without blockages the re-routed nets kept their legs on M3 to M5: the guides alone do not keep the router on the trunk layers.
 
 Trunk stage
 -----------
@@ -65,7 +65,7 @@ After (extracted)           setup +84.4 ps, hold +7.4   setup +84.4 ps, hold +7.
                             ps, worst clock pin 50.5 ps ps, no pin over its limit
 =========================== =========================== ===========================
 
-Round 1's trunk guides came from the side session (two trunk nets routed again). The leaf net took the straight way over the tables again. Run 6's two rounds took 61 and 55 min.
+Round 1's trunk guides came from the side session (two trunk nets routed again). The leaf net took the straight way over the tables again. Run 6's first round took about 53 min, its second 2 min.
 
 The final stage took 1.9 min. On the final database (``8_final.figures``): setup +84.4 ps, fast-corner hold +7.4 ps, 50,320 cells, 6,865.9 um2 of cells, worst clock pin 50.5 ps, no electrical violator. ``check_trunk_layers.py`` gives 95.4% of 4,908 um on M6 and M7.
 
