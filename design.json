@@ -68,7 +68,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=errors",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=history_fault"
     ]
   },
   "spec": "doc/spec.rst",

@@ -78,7 +78,7 @@ def split_output(beats):
 
 
 def round_trip(engine, mixer_inputs, plain=False):
-    history = PlainHistory() if plain else None
+    history = PlainHistory() if plain else HistoryMemory(getattr(engine.history, "read_fault", 0))
     decoder = Decoder(mixer_inputs, history)
     problems = []
     outputs = split_output(engine.output)

@@ -168,11 +168,14 @@ class Config:
 # HISTORY MEMORY
 
 class HistoryMemory:
-    def __init__(self):
+    def __init__(self, read_fault=0):
         # Never cleared, like the macro. A block reads only bytes that it wrote.
+        # read_fault stands for a faulty macro: every word read from it comes out
+        # with these bits flipped (bit i of the 39-bit word, as in the injection mask).
         self.words = [0] * HISTORY_WORDS
         self.gather = [0, 0, 0, 0]
         self.armed_mask = 0
+        self.read_fault = read_fault & MASK39
 
     def arm(self, mask):
         self.armed_mask = mask & MASK39
@@ -192,7 +195,7 @@ class HistoryMemory:
         lane = address & 3
         if word_index == (pos >> 2) & (HISTORY_WORDS - 1) and lane < (pos & 3):
             return self.gather[lane], "gather"
-        data, outcome = secded_decode(self.words[word_index])
+        data, outcome = secded_decode(self.words[word_index] ^ self.read_fault)
         return (data >> (8 * lane)) & 0xFF, outcome
 
 

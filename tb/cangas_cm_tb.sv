@@ -882,6 +882,13 @@ module cangas_cm_tb;
     play_case("wrap");
   endtask
 
+  // The model of the history macro reads every word with data bits 0 and 1 flipped in this
+  // test (tb/models/fakeram7_2048x39.v), so every match read is uncorrectable.
+  task automatic test_history_fault();
+    use_sink(READY_RANDOM, 90);
+    play_case("history_fault");
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -940,6 +947,8 @@ module cangas_cm_tb;
       test_errors();
     else if (test_name == "wrap")
       test_wrap();
+    else if (test_name == "history_fault")
+      test_history_fault();
     else
       fail($sformatf("unknown test %s", test_name));
 
