@@ -75,9 +75,11 @@ wrap           1      8400     172       1054       47          match distances 
 after_reset    1      50       47        8          16          block sent after each reset
 backpressure   1      1024     474       129        123         the first 1 KB of the workload
 saturate       1      900      77        117        24          extreme rates on skewed data
+frozen         1      256      147       36         41          mixer rate of zero, weights held
+history_fault  2      900      459       118        123         every history read uncorrectable
 ============== ====== ======== ========= ========== =========== ==============================================
 
-The cases code 15,564 bytes in all, which is about 1.25 million ``clk_core`` cycles at 80 cycles a byte.
+The cases code 17,620 bytes in all, which is about 1.25 million ``clk_core`` cycles at 80 cycles a byte.
 
 workload
   One data packet of 4096 bytes of text at the reset configuration. The configured length stays at 65,536, so the status carries ``short``.
@@ -105,6 +107,12 @@ backpressure
 
 saturate
   A configuration with mixer rate 15, state-map limit 1 and APM rate 1, and a 900-byte block: 500 bytes of 0x00 with one 0xFF in about forty, 100 bytes of 0x55, and 300 bytes of 0xAA with one 0x5A in about nine. The fast maps drive the probabilities to the ends of their range, and the surprises give the mixer its largest updates.
+
+frozen
+  A configuration with mixer rate 0 and length 256, and a 256-byte block of text. No weight may move, and only there is the product of input and error an exact multiple of 2^18, where the floor of the update shift has its edge.
+
+history_fault
+  A faulty history macro: every word read from it has data bits 0 and 1 flipped (syndrome 0x0C, weight 2), in the model (``HistoryMemory(read_fault=0x3)``) and in the bench's model of the macro, which does so only in the test ``history_fault``. A configuration of length 600, a 600-byte block and a 300-byte block of text. Each match ends at its first read from the memory and the next byte starts another from the position table, so the statuses count 519 and 242 uncorrectable reads (the count runs through every value up to 519, so bits 0 to 9 all switch) and no corrected one. The injection mask reaches at most a few reads a block and leaves the upper bits of the count unused.
 
 Trace
 -----

@@ -140,3 +140,14 @@ What we would fix next
 - Trunk margin: 0.4 points. What stays off M6 and M7 is the via stacks' jogs at the 521 trunk pins; a tree with fewer, longer trunk nets, or pin windows on M2 as well, would give more.
 - The ECO's neighbours: the rule-check stage mends what the router does not judge against held shapes, pass by pass. Holding nets as fixed shapes that the router judges in full would make it unnecessary.
 - The remote-branch feeds should still line up with their repeaters before they cross the tables; the ECO's driver step mends the one crossing that routing sends round the north.
+
+After the record: the surviving mutant, the router's markers and more DRC windows
+----------------------------------------------------------------------------------
+
+**The surviving mutant.** Mutant 91 (``u_match.uncorrectable_count[6]`` stuck at 0) needs 64 uncorrectable reads in one block, which the documented injection cannot give. The bench's test ``history_fault`` (commit c7edeed) runs the model of the history macro as a faulty macro: in that test alone it reads every word with data bits 0 and 1 flipped (syndrome 0x0C), and the reference model takes the same read fault. Its case codes a 600-byte and a 300-byte block, whose statuses count 519 and 242 uncorrectable reads. ``signoff --only lock,design,bench,coverage,mutants`` (``build/s6/test``) then caught 30 of 30 mutants and 20 of 20 control mutants, mutant 91 by ``test=history_fault``.
+
+**The whole run again.** ``signoff run signoff/cangas_cm.toml --record -j 8`` on run 7's final database with that bench (``build/signoff/run7c``, 33 min beside a flow run) ended ``SIGNOFF PASS cangas_cm: 29 passed``. The bench ran eleven runs, the gate simulations 22, coverage 99.1% of lines and 98.0% of branches; every figure in ``signoff.csv`` came out as before. ``make check-own`` on the same database passed with the figures of the table above. ``run7-signoff.txt`` now holds this run's lines.
+
+**The router's markers.** ``drt::check_drc`` on the routing stage's database (``6_route.odb``, before the trunk stage and the ECO rounds; ``build/s6/6_route.drc``, 6 min with 4 threads) gives the same 628 markers as on the final database, shape for shape (445 end-of-line keep-out, 114 metal spacing, 35 end-of-line spacing, 30 corner spacing, 4 minimum width; 344 on M2, 232 on M3). The router had counted no violation at the end of that stage's last pass, so these come with the stock detailed routing and its database, not with the held-net stages.
+
+**More DRC windows.** ``signoff run --only drc --seed N`` drew other windows: seeds 1, 2 and 3 (``build/s6/drc_seed1`` to ``drc_seed3``, 14 to 24 min each), 126 windows each, each passing with only the stock classes (32,531, 33,850 and 33,841 markers in 17, 18 and 18 stock rules). The four draws overlap: they took 232 distinct windows of the die's 630. ``runs/marker_sites.py`` places the router's 628 markers against the windows of the four draws (its output is ``build/s6/marker_sites.txt``): 569 lie inside a drawn window, 494 at least 1 um inside one. At 467 of those 494 the deck has no marker within 50 nm, and at the other 27 only markers of the stock rules V5.M6.AUX.2 and M4.S.5. The deck finds nothing at the sites that it has seen; 59 sites lie in windows that no draw took, and 398 of the die's windows were not checked by any draw.

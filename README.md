@@ -4,16 +4,16 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 
 ![Routed layout of run 7, with the supply layers M8 and M9 hidden](runs/layout.png)
 
-**The block is signed off on run 7.** The whole `signoff` run on run 7's final database (commit a6e97c6) passes all 29 applicable checks and ends in `SIGNOFF PASS cangas_cm` (runs/run7-signoff.txt), and the project's own checks pass on the same layout. One target of the requirements stays open beside it: the starting utilization is 37.3% against 52% (`signoff/pending`, design review D4). The figures below come from the runs named in the table, and the remaining weaknesses are listed at the end of this page.
+**The block is signed off on run 7.** The whole `signoff` run on run 7's final database (layout of commit a6e97c6, bench of commit c7edeed) passes all 29 applicable checks and ends in `SIGNOFF PASS cangas_cm` (runs/run7-signoff.txt), and the project's own checks pass on the same layout. One target of the requirements stays open beside it: the starting utilization is 37.3% against 52% (`signoff/pending`, design review D4). The figures below come from the runs named in the table, and the remaining weaknesses are listed at the end of this page.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench, byte cycles (4 KB block) | at most 82 | 81 (80.01 before rounding up) | `signoff`, run 7 |
-| Bench and gate simulations, all ten runs | pass | pass on the synthesized and the final netlist, 20 of 20 | `signoff`, run 7 |
+| Bench and gate simulations, all eleven runs | pass | pass on the RTL, 11 of 11, and on the synthesized and the final netlist, 22 of 22 | `signoff`, run 7 |
 | Coverage, lines and branches | 90% | 99.1% of lines, 98.0% of branches | `signoff`, run 7 |
-| Mutants | 85% of all, 70% of control | pass, 30 of 30 and 19 of 20 caught (one survivor, below) | `signoff`, run 7 |
+| Mutants | 85% of all, 70% of control | pass, 30 of 30 and 20 of 20 caught | `signoff`, run 7 |
 | Cells after synthesis (MIXER_INPUTS 8) | about 50,000, at most 150,000 | 42,094 (signoff's count), 50,320 placed after routing | run 7 |
 | Outline | 2:1 | 2.000:1, core 333.72 x 166.86 um | run 7 |
 | Starting utilization | 52% | 37.3% (open) | run 7 |
@@ -103,11 +103,11 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 
 - Starting utilization is 37.3% against 52%. The history memory turned R90 has no pin access, and upright its length sets the height of the 2:1 core (runs/trial1-r90.rst, design review D4). It stands in `signoff/pending`.
 - Trunk wire, closed on run 7 with 0.4 points to spare: 95.4% on M6 and M7. The ECO rounds hold every net that they do not change, and the trunk stage routes the trunk nets under 99% again behind pin windows (runs/run7.rst). What stays off M6 and M7 is mostly the via stacks' jogs at the 521 pins of the trunk nets, about 0.4 um a pin; more margin needs fewer trunk pins or another tree topology. The double spacing of the trunk nets on every layer was kept.
-- The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the ECO's wires get the router's rule check and up to four repair passes (stage `7_drc`). That check reports 628 markers over the whole final layout (end-of-line keep-out, metal spacing and others) on nets that no ECO touched; the stage acts only on markers that name a net that the ECO routed, and `signoff`'s routing and DRC checks pass on the layout. The other markers were not looked into.
+- The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the ECO's wires get the router's rule check and up to four repair passes (stage `7_drc`). That check reports 628 markers over the whole final layout (445 end-of-line keep-out, 114 metal spacing, 35 end-of-line spacing, 30 corner spacing, 4 minimum width, nearly all on M2 and M3) on nets that no ECO touched, and the stage acts only on markers that name a net that the ECO routed. The same check on the routing stage's database (`6_route.odb`, before the trunk stage and the ECO), where the router had counted no violation at the end of its last pass, gives the same 628 markers, shape for shape (runs/run7.rst): they come with the stock detailed routing, not with the held-net stages. In four draws of `signoff`'s DRC windows, 494 of the markers lie at least 1 um inside a drawn window, and the deck has no marker within 50 nm of 467 of them and only stock-rule markers at the other 27 (`runs/marker_sites.py`). 59 lie in windows that no draw took.
 - Clock transition, closed on run 6: the leaf buffers and gate groups across the context tables from their drivers are taps with a repeater at the channel's edge, the clk_core root buffer stands halfway down the root wire, and the trunk nets are double-spaced. The worst clock pin is 50.5 ps at the slow corner. One crossing routed round the tables read 69.8 ps after routing, and the ECO's driver step sent it straight; the tree stage should line such feeds up with their repeaters itself.
 - The SRAM offset is stated for each corner, 80 ps at the slow corner and 50 ps at the fast corner, since it is the delay of tree levels and shrinks with the cell delays. With one figure for both corners the window could not be met (run 3: 44.4 to 92.1 ps early against 70 ps).
 - The supply via stacks are cut to seven rows in the final stage, on the routed database. The grid script should draw them so.
-- One mutant survives: bit 6 of the uncorrectable-error count stuck at 0. It needs 64 uncorrectable reads in one block, and the documented injection gives at most three: beat 3 arms one mask for history word 0 of the next block, every such block rewrites that word at its byte 3, and a read of it needs a pointer at positions 0 to 3, which the position table holds only a few times before each entry is overwritten. The bench's `frozen` case (mixer rate 0) catches the lane-5 Booth-digit mutant, and the context-table model's check of read and write-back pairs catches a table chip enable stuck high.
+- The mutant that survived run 7's first whole run, bit 6 of the uncorrectable-error count stuck at 0, needs 64 uncorrectable reads in one block, and the documented injection gives at most three. The bench's test `history_fault` now runs the history macro's model as a faulty macro that reads every word with data bits 0 and 1 flipped (the reference model does the same), so that its two blocks count 519 and 242 uncorrectable reads; the mutant is caught there. The bench's `frozen` case (mixer rate 0) catches the lane-5 Booth-digit mutant, and the context-table model's check of read and write-back pairs catches a table chip enable stuck high.
 - The match model's position-table index is bits 15:10 of the order-4 hash. The low half of a product depends only on the low half of its factors, so the index follows the two newest bytes and the seed's low half: the match lookup is order 2 in effect. It is exact against the model but weaker than an order-4 index.
-- The bench's runs took 24.6 s together in run 6's `signoff` run and up to 120 s on a loaded machine, against the 40 s that `signoff` advises.
-- `signoff`'s DRC judges a sample of the die's windows (126 of 630 on run 7); the other windows were not checked by it.
+- The bench's eleven runs took 29.0 s together in run 7's last whole `signoff` run (beside a flow run of four threads) and up to 120 s on a loaded machine, against the 40 s that `signoff` advises.
+- `signoff`'s DRC judges a sample of the die's windows (126 of 630 on run 7). Three more draws (`--seed` 1 to 3) passed as well; the four draws took 232 distinct windows, and the other 398 were not checked by it (runs/run7.rst).
