@@ -151,3 +151,10 @@ After the record: the surviving mutant, the router's markers and more DRC window
 **The router's markers.** ``drt::check_drc`` on the routing stage's database (``6_route.odb``, before the trunk stage and the ECO rounds; ``build/s6/6_route.drc``, 6 min with 4 threads) gives the same 628 markers as on the final database, shape for shape (445 end-of-line keep-out, 114 metal spacing, 35 end-of-line spacing, 30 corner spacing, 4 minimum width; 344 on M2, 232 on M3). The router had counted no violation at the end of that stage's last pass, so these come with the stock detailed routing and its database, not with the held-net stages.
 
 **More DRC windows.** ``signoff run --only drc --seed N`` drew other windows: seeds 1, 2 and 3 (``build/s6/drc_seed1`` to ``drc_seed3``, 14 to 24 min each), 126 windows each, each passing with only the stock classes (32,531, 33,850 and 33,841 markers in 17, 18 and 18 stock rules). The four draws overlap: they took 232 distinct windows of the die's 630. ``runs/marker_sites.py`` places the router's 628 markers against the windows of the four draws (its output is ``build/s6/marker_sites.txt``): 569 lie inside a drawn window, 494 at least 1 um inside one. At 467 of those 494 the deck has no marker within 50 nm, and at the other 27 only markers of the stock rules V5.M6.AUX.2 and M4.S.5. The deck finds nothing at the sites that it has seen; 59 sites lie in windows that no draw took, and 398 of the die's windows were not checked by any draw.
+
+Run 7 rebuilt from a clean clone
+--------------------------------
+
+``make signoff`` ran in a fresh clone of commit c7edeed with an empty build folder (``/var/cache/cangas_rebuild``), with the Makefile's settings (4 threads a stage, 8 for the router), beside the ``signoff`` runs above. It ended with exit 0 after 14,288 s (3 h 58 min): synthesis to scan 7 min, placement 19 min, clock trees 15 min, routing 80 min, the trunk stage 43 min, the ECO rounds 18 min, the rule-check stage 20 min, final, GDS, views and picture 5 min, then the whole ``signoff`` run and the own checks 30 min.
+
+Every database that it wrote, from the synthesized netlist to the final database (``1_synth.v``, ``3_scan.odb``, ``4_place.odb``, ``5_cts.odb``, ``6_route.odb``, ``6_trunk.odb``, ``7_eco.odb``, ``7_eco2.odb``, ``7_drc.odb``, ``final/cangas_cm.odb``), is byte-identical to run 7's, and so are the final netlist, the LEF, both Liberty views, the pin order and the clock-layer report. The GDS differs only in its time stamps (KLayout's layout comparison finds the same geometry), the SPEF only in its date line, and the written SDC only in the order of two derate lines. Its ``signoff`` run ended ``SIGNOFF PASS cangas_cm: 29 passed`` with the figures of ``signoff.csv`` (``lock`` was not applicable there, as the clone has no locked limits beside it), and every own check passed with run 7's figures.

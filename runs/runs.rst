@@ -26,4 +26,4 @@ run 7   history upright, 37.3%   trunk stage   +83.8        0            +3.5   
 run 7   history upright, 37.3%   ECO, final    +84.4        0            +7.4        0           0        0          50,320 6,865.9
 ======= ======================== ============= ============ ============ =========== =========== ======== ========== ====== =============
 
-Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off), ``run4.rst`` (trunk guides, long-net drivers, the SRAM offset by corner and the two ECO rounds), ``run6.rst`` (remote tree branches, the root buffer halfway and double-spaced trunks; run 5 was a tree-stage trial, described in ``run4.rst``), ``run7.rst`` (held nets in the ECO rounds and the trunk stage, on run 6's routed database). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run7-signoff.txt`` (run 6's in ``run6-signoff.txt``, run 4's in ``run4-signoff.txt``, run 3's in ``run3-signoff.txt``).
+Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off), ``run4.rst`` (trunk guides, long-net drivers, the SRAM offset by corner and the two ECO rounds), ``run6.rst`` (remote tree branches, the root buffer halfway and double-spaced trunks; run 5 was a tree-stage trial, described in ``run4.rst``), ``run7.rst`` (held nets in the ECO rounds and the trunk stage, on run 6's routed database; the bench test for the last mutant, the router's markers and a clean rebuild by ``make signoff``). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run7-signoff.txt`` (run 6's in ``run6-signoff.txt``, run 4's in ``run4-signoff.txt``, run 3's in ``run3-signoff.txt``).

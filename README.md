@@ -97,7 +97,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 | `make signoff` | everything from a clean checkout, then the whole `signoff` run and the own checks; either one failing fails it |
 | `make cases` | regenerates `tests/cases/` from the model |
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. `make signoff` in a clean clone of commit c7edeed, with an empty build folder, took 3 h 58 min with the Makefile's thread counts, wrote databases byte-identical to run 7's and ended in `SIGNOFF PASS` with every own check passing (runs/run7.rst).
 
 ## Open items
 
