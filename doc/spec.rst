@@ -322,6 +322,21 @@ Floorplan and clocking
 
 The die is a 2:1 rectangle, long side east-west. The plan sized it for 52% starting utilization (cell area of the netlist read at floorplan, scan flops included, plus macro area, over the core area), which gives a core of about 283 x 141 um, and turned the 166.6 um history memory R90 along the north edge. The first detailed route found no access point on the turned memory's pins, and a memory is not turned in a real process either. The history therefore stands upright, and its length sets the core height: the core is 2:1 at about 334 x 167 um, and the starting utilization falls to about 37%.
 
+The bound follows from the macro sizes and the cell area at floorplan (run 7's floorplan report):
+
+==================================================== ==============================
+cells at floorplan, scan flops included              5,821.4 um2
+macros                                               14,926.1 um2
+history memory upright (R0 or MY)                    20.33 x 166.60 um
+smallest core height on the 0.27 um row grid         618 rows, 166.86 um
+smallest 2:1 core                                    333.72 x 166.86 um, 55,686 um2
+greatest starting utilization in that core           37.3%
+cells and macros that 52% would need there           28,956 um2
+die, with 4.32 and 2.16 um margins round the core    342.36 x 171.18 um, 58,605 um2
+==================================================== ==============================
+
+Every upright orientation of the history memory is 166.6 um tall, and only the turned ones, which have no pin access, are shorter. No floorplan of a 2:1 core that holds the memory upright can therefore exceed 37.3%, whatever the placement of the other macros, and 52% would need 8,209 um2 more standard cells than the netlist has, 2.4 times their area. The die is 58,605 um2 against the specification's 42,500 um2, for the same cause.
+
 The three 256x256 tables, the weight memory and the five 256x32 memories form a south row flush with the south edge, with 16 to 18 um channels facing their pins. The history memory stands east of the row, flush with the south edge, with its pins facing west to the match logic. The control and datapath logic fills the band above the south row, with the stream logic under its pins in the north-west. The ring enters on the west edge and leaves on the east edge within the height of the south row, and its 288 wires cross on M6 over the macros. M8 and M9 carry only power.
 
 ``clk_core`` has its root at its north pin near the middle. The tree is balanced over the flip-flops, gated branches included, to 80 ps of skew and 350 ps of insertion delay. The SRAM clock pins hang on the register tree early of the flop mean by a stated offset, within 20 ps: 80 ps at the slow corner and 50 ps at the fast corner. The offset is the delay of the tree levels that the macros skip, so it shrinks with the cell delays from one corner to the other, and it is stated for each corner. ``clk_ring`` has its root at its north pin with a trunk on M7 to the middle of the south row and M6 to the two ring columns. Every clock net from a root to the inputs of the last buffer level is routed on M6 and M7. Clock pins see at most 60 ps of transition, data pins 120 ps.

@@ -78,3 +78,11 @@ macro_mw = { fakeram7_256x256 = 2.5, fakeram7_2048x39 = 2.0, fakeram7_256x32 = 1
 [[goal]]
 figure = "bench_byte_cycles"
 max = 82
+
+# OUTLINE
+# A 2:1 outline at 52% starting utilization. Cells with scan flops and macros take about
+# 20,770 um2 at floorplan, so the core is 39,940 um2 (about 283 x 141 um) and the die,
+# with a margin of one or two rows round the core, about 291 x 146 um.
+[[goal]]
+figure = "die_area_um2"
+max = 42500
