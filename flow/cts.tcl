@@ -405,6 +405,14 @@ proc place_feed {feed repeater point fraction} {
   if {$fraction == 1.0} {
     set feed_point [slide [list $feed_x $feed_y] $point]
     set repeater_point [slide $point [list $feed_x $feed_y]]
+    # The feed then moves along the macro's edge to the repeater's height, so that the wire
+    # between them crosses the macros as one straight trunk wire. With the two 22 um apart,
+    # routing took such a wire 25 um round the context tables and left 69.8 ps of slew at
+    # the repeater (run 7). The feed's own input wire runs in the channel instead.
+    set lined_up [list [lindex $feed_point 0] [lindex $repeater_point 1]]
+    if {$repeater_point ne $point && ![in_macro {*}$lined_up]} {
+      set feed_point $lined_up
+    }
     $feed setLocation {*}$feed_point
   }
   $repeater setLocation {*}$repeater_point

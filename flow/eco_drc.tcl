@@ -25,29 +25,6 @@ proc run_markers {odb out} {
   }
 }
 
-# Markers as lists of net names, from the check's report
-proc read_markers {path} {
-  set markers {}
-  set channel [open $path]
-  set type {}
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      continue
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set nets {}
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend nets $name
-        }
-      }
-      lappend markers [list $type $nets]
-    }
-  }
-  close $channel
-  return $markers
-}
-
 # Nets that the rounds routed: a wire whose encoding differs from the reference database's.
 # Both databases are read apart from the session's own, which reads the stage's result last.
 proc wire_key {wire} {

@@ -271,3 +271,27 @@ proc remove_blockages {blockages} {
     odb::dbObstruction_destroy $blockage
   }
 }
+
+# ROUTER MARKERS
+# Markers as lists of net names, from a rule report of the router
+proc read_markers {path} {
+  set markers {}
+  set channel [open $path]
+  set type {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+      lappend markers [list $type $nets]
+    }
+  }
+  close $channel
+  return $markers
+}

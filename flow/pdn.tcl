@@ -23,7 +23,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Stacked vias through V6 and the M8-M9 arrays get a wider cut pitch, because pdngen's default
 # arrays break the deck's V6 and M8/M9 via spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The M5-to-M8 stacks take seven rows of cuts: with the 20 rows that fill the M8 strap, their
+# M6 pads stood 1.54 um tall, past the deck's 640 nm maximum width of M6 (M6.W.2, run 3a).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
@@ -36,6 +38,37 @@ pdngen
 # CHECKS
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# No M6 supply shape, pad or via enclosure, may stand taller than the deck's maximum width.
+set dbu [$block getDbUnitsPerMicron]
+set m6_limit [expr {round(0.64 * $dbu)}]
+set m6_over 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set shapes {}
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend shapes [$box getDY]
+        }
+      } elseif {[$box getBlockVia] ne "NULL"} {
+        foreach via_box [[$box getBlockVia] getBoxes] {
+          if {[[$via_box getTechLayer] getName] eq "M6"} {
+            lappend shapes [$via_box getDY]
+          }
+        }
+      }
+      foreach height $shapes {
+        if {$height > $m6_limit} {
+          incr m6_over
+        }
+      }
+    }
+  }
+}
+if {$m6_over} {
+  error "$m6_over M6 supply shapes taller than [expr {double($m6_limit) / $dbu}] um"
+}
 
 set channel [open $report w]
 foreach inst [$block getInsts] {
