@@ -1,5 +1,3 @@
-# Cangas-CM build: RTL checks, flow stages, sign-off and hand-off views.
-
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp

@@ -113,8 +113,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 if {[llength $found]} {
   error "[llength $found] rule markers still name nets that the ECO routed after four passes"
 }
+# file copy keeps the source's time stamp, cut to the second, so the copy is stamped anew;
+# otherwise make takes the stage as older than its input.
 if {$current eq "$flow_dir/$stage_in.odb"} {
   file copy -force $current $flow_dir/$stage_out.odb
+  file mtime $flow_dir/$stage_out.odb [clock seconds]
 } else {
   file rename -force $current $flow_dir/$stage_out.odb
 }

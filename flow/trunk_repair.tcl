@@ -54,6 +54,7 @@ if {$count} {
   error "$count router markers left after the trunk passes"
 }
 file copy -force $current $flow_dir/6_trunk.odb
+file mtime $flow_dir/6_trunk.odb [clock seconds]
 
 # TRUNK SHARE AND FIGURES
 read_design $flow_dir/6_trunk.odb

@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Where the router's rule-check markers lie against the windows that signoff's DRC drew.
-
-An analysis for the run record, not a check: it reads a marker file of drt::check_drc and
-the drc folders of one or more signoff runs (each with its window*.gds and violations.txt),
-and prints how many marker sites lie inside the windows that the deck ran on, and how many
-of those have a deck marker within 50 nm. A window's extent is taken as the box round its V1 to V4
-shapes (layers 21, 25, 35 and 45), which the window clips; over a macro that box is smaller
-than the window, so the count of sites inside is a lower bound. Run it with a Python that has the
-klayout module:
-
-    $PYTHON_EXE runs/marker_sites.py MARKERS.drc build/signoff/RUN/drc [more drc folders]
-"""
-
 import collections
 import glob
 import re
@@ -37,6 +24,8 @@ def router_markers(path):
     return markers
 
 
+# A window's extent is taken as the box round its V1 to V4 shapes, which the window clips. Over a
+# macro that box is smaller than the window, so the count of sites inside is a lower bound.
 def windows(folder):
     found = []
     for path in glob.glob(folder + "/window*.gds"):
@@ -69,7 +58,7 @@ def deck_markers(folder):
 
 def main():
     if len(sys.argv) < 3:
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: marker_sites.py MARKERS.drc SIGNOFF_RUN/drc [more drc folders]")
     markers = router_markers(sys.argv[1])
     drawn = []
     deck = []

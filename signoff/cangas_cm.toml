@@ -116,3 +116,24 @@ build = "openroad -python -exit -no_splash tests/faults/floorplan_flip_macro.py 
 command = "make check-floorplan"
 says = "pins face east, expected west"
 needs = ["build/flow/4_place.odb", "build/flow/3_scan.odb", "build/flow/scan_chains.txt", "build/grade/grade.tcl"]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/cangas_cm.lef"
+built = "build/flow/views/cangas_cm.lef"
+
+[[rebuilt]]
+committed = "views/cangas_cm_slow.lib"
+built = "build/flow/views/cangas_cm_slow.lib"
+
+[[rebuilt]]
+committed = "views/cangas_cm_fast.lib"
+built = "build/flow/views/cangas_cm_fast.lib"
+
+[[rebuilt]]
+committed = "views/cangas_cm_pins.csv"
+built = "build/flow/views/cangas_cm_pins.csv"
+
+[[rebuilt]]
+committed = "views/cangas_cm_clock_layers.rpt"
+built = "build/flow/views/cangas_cm_clock_layers.rpt"

@@ -1,0 +1,259 @@
+Cangas-CM integration notes
+===========================
+
+Cangas-CM is one engine of the compression card, a flat ASAP7 block (``cangas_cm``) with ten SRAM macros. The card carries 24 engines in a row on the return ring. Each engine abuts its neighbours, so the ring passes from one engine to the next with no card wiring, while the streams, clocks, resets and scan are wired by the card from the north edge. Port behaviour is given in the Cangas-CM interface notes and the coding arithmetic in the Cangas-CM engine specification.
+
+Every figure below names the run that gave it. Most are from run 8, the block as it now stands, and come from its final database, its last whole ``signoff`` run (``build/signoff/run8b``) and the run table in ``runs/``. A statement about run 7 names run 7. Run 8 is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates.
+
+Outline
+-------
+
+The die origin is its lower-left corner, and every coordinate below is in um from it. The block stands in R0.
+
+================ ================================================== ==========================
+Item             Value                                              Source
+================ ================================================== ==========================
+Die              342.36 x 171.18 um (58,605 um2), 2:1                run 8, final database
+Core             333.72 x 166.86 um, from (4.32, 2.16) to            run 8, final database
+                 (338.04, 169.02)
+Macros           ten, all R0 or MY, in a south row and an            run 8, floorplan check
+                 upright history memory at the east end
+Placed cells     50,327 (6,649 um2 of cells, 14,926 um2 of macros)  run 8, ``signoff``
+================ ================================================== ==========================
+
+Pins
+----
+
+Every signal pin touches the die edge and reaches 0.192 um into the block. There are no pins on the south edge.
+
+=========== ===================================== ============================ ======================================
+Edge        Pins                                  Layers                       Place
+=========== ===================================== ============================ ======================================
+west        ``ring_in[0]`` to ``ring_in[287]``    M4 on even bits, M6 on odd   y 2.268 to 85.968, bit 0 southmost
+east        ``ring_out[0]`` to ``ring_out[287]``  M4 on even bits, M6 on odd   the same y as ``ring_in``
+north       streams, clocks, resets, scan (140)   M5 and M7, clocks on M7      x 20.892 to 224.172
+area        VDD (15 straps), VSS (16 straps)      M9                           over the whole block
+=========== ===================================== ============================ ======================================
+
+From west to east the north edge carries the input stream (x 20.9 to 110.3), the output stream (111.4 to 158.6), ``rst_core_n``, ``clk_core``, ``clk_ring`` and ``rst_ring_n`` (165.2 to 177.2), and then ``scan_en``, ``scan_in`` and ``scan_out`` (184.1 to 224.2). The pin shapes are 0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6, 0.024 x 0.192 um on M5 and 0.032 x 0.192 um on M7 (run 8, final database).
+
+Pin order file
+~~~~~~~~~~~~~~
+
+``views/cangas_cm_pins.csv`` lists every pin shape under a header row. It is written by ``make views`` from the final database.
+
+=========== ================================================================================
+Column      Contents
+=========== ================================================================================
+edge        ``west``, ``south``, ``east``, ``north``, or ``area`` for the supply straps
+order       position along the edge from 1: west and east from south to north, north and south from west to east, area from west to east
+pin         bit name, for example ``ring_in[17]``
+layer       metal layer of the pin shape
+direction   ``input``, ``output`` or ``inout``
+x_um, y_um  centre of the pin shape
+=========== ================================================================================
+
+Run 8's file has 747 rows: 716 signal pins and 31 supply straps.
+
+Return ring
+-----------
+
+We checked in run 8's pin order file that each ``ring_out[i]`` lies at the same y and on the same layer as ``ring_in[i]``, for all 288 bits, with ``ring_in`` on the west edge and ``ring_out`` on the east edge. Engines placed in R0 at the same y, each against the east edge of its western neighbour, therefore join every ring bit by abutment, since the two pin shapes of a bit touch on the shared edge. A mirrored engine would turn its ring edges round, so every engine of the row must stand in R0. The first engine's ``ring_in`` and the last engine's ``ring_out`` are wired by the card.
+
+``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The latency is fixed and the engine never stalls the ring, so a row of 24 engines delays a word by 48 cycles. During a ring reset ``ring_out`` is zero from the second ``clk_ring`` edge after ``rst_ring_n`` falls until the first word that enters after release reaches the exit stage, and the engines east of it pass those zero words on. A word in flight is dropped whole, every change of ``ring_out`` follows a ``clk_ring`` edge, and a core reset does not disturb the ring (Cangas-CM interface, sections Ring and Resets).
+
+The ring ports are timed at 1.0 GHz against the budgets below. Delays count from the mean ``clk_ring`` arrival at the block's ring registers, and the minimum delay is 0. The card's clock distribution to neighbouring engines must stay within them.
+
+================ ========== ======================== ======================= ==========================
+Port             Budget     Setup slack (SS)         Hold slack (FF)         Source
+================ ========== ======================== ======================= ==========================
+``ring_in``      550 ps     +187.0 ps                +15.5 ps                run 8, final database
+``ring_out``     500 ps     +173.7 ps                +49.1 ps                run 8, final database
+================ ========== ======================== ======================= ==========================
+
+The slacks were measured with OpenROAD on run 8's final database with its extracted parasitics and the functional SDC (uncertainty, derates, a BUFx4 driver and a 10 fF load at the ports). Between abutted engines the wire has no length, so these slacks bound the skew of ``clk_ring`` between neighbours. The hold side binds, and ``clk_ring`` may reach an engine at most about 73 ps after its western neighbour (15.5 + 49.1 ps plus the 8 ps hold uncertainty counted on the sending side, fast corner). The setup side allows about 441 ps the other way at the slow corner.
+
+Streams
+-------
+
+The streams are timed at 800 MHz against the budgets below, from the mean ``clk_core`` arrival at the port registers, with a minimum delay of 0. Handshakes, back-pressure and the behaviour around a core reset are given in the Cangas-CM interface notes (sections Input stream, Output stream, Resets and Where requests meet).
+
+================ ========== ======================== ======================= ==========================
+Ports            Budget     Setup slack (SS)         Hold slack (FF)         Source
+================ ========== ======================== ======================= ==========================
+stream inputs    560 ps     +165.3 ps                +13.9 ps                run 8, final database
+stream outputs   500 ps     +418.6 ps                +43.8 ps                run 8, final database
+================ ========== ======================== ======================= ==========================
+
+Clocks
+------
+
+Both roots are M7 pins on the north edge, ``clk_core`` at x 169.168 and ``clk_ring`` at x 173.136. The two clocks are asynchronous, and no path joins them inside the block. ``signoff`` found three crossings in run 8, all from the raw resets into their own synchronizers. The only synchronizers are the two reset synchronizers of the engine specification (section Clocks, resets and modes), and each stays on its own clock.
+
+Insertion delay is the late clock arrival at the flip-flop clock pins, with the block's derates, measured with OpenROAD on run 8's final database and the per-corner parasitics.
+
+============ ======== ========== ========== ========== ==========================
+Clock        Corner   Earliest   Mean       Latest     Source
+============ ======== ========== ========== ========== ==========================
+clk_core     SS       256.5 ps   277.7 ps   307.3 ps   run 8, final database
+clk_core     FF       162.8 ps   176.6 ps   201.4 ps   run 8, final database
+clk_ring     SS       293.6 ps   299.0 ps   341.1 ps   run 8, final database
+clk_ring     FF       179.6 ps   183.5 ps   213.2 ps   run 8, final database
+============ ======== ========== ========== ========== ==========================
+
+The latest ``clk_ring`` figure is the ring reset synchronizer's flop. The 576 ring registers lie between 293.6 and 308.7 ps at SS and between 179.6 and 189.9 ps at FF. ``signoff`` gives the mean arrival at the port registers from its own sessions: 250.0 ps (SS) and 159.6 ps (FF) on ``clk_core``, 272.9 ps (SS) and 168.1 ps (FF) on ``clk_ring`` (run 8). The SRAM clock pins hang early of the ``clk_core`` flop mean by the offset of the engine specification (section Floorplan and clocking).
+
+The block assumes the following inside it. The card's own margins come on top.
+
+============================ ====================================================================
+Item                         Value
+============================ ====================================================================
+Setup uncertainty            38 ps on ``clk_core``, 30 ps on ``clk_ring``
+Hold uncertainty             8 ps on both
+OCV                          5% early and late on cells and nets, at every corner
+Aging with OCV                late cell delays x 1.1235 at SS, late clock cell delays x 1.1235 at FF
+SRAM cells                   early x 0.90, late x 1.177 at SS and x 1.10 at FF (typical-only views)
+Transition limits            60 ps on clock pins, 120 ps on data pins
+============================ ====================================================================
+
+Resets
+------
+
+Both resets are active low, asynchronous and enter through their own synchronizers. Inside the block each raw reset wire is bounded to 1 ns from its pin.
+
+============== ====================== ==============================================================
+Reset          Minimum length         After release
+============== ====================== ==============================================================
+``rst_core_n`` 4 ``clk_core`` cycles  the engine leaves reset on the second ``clk_core`` edge, and ``s_axis_tready`` stays low until the memories are cleared
+``rst_ring_n`` 4 ``clk_ring`` cycles  ``ring_out`` stays zero until the first word that enters after release reaches the exit stage
+============== ====================== ==============================================================
+
+Together, each reset needs only its own minimum length. The specification sets no release order, since the two domains share no signal. The bench's ``reset_both`` run asserts both at once and releases each after its own minimum, the ring first (Cangas-CM engine specification, section Clocks, resets and modes, and Cangas-CM interface, section Resets).
+
+Scan
+----
+
+Ten chains of inverting scan flops (SDFH) are stitched by placement. A bit appears at ``scan_out`` after as many shift cycles as the chain is long, inverted where the length is odd.
+
+====== ========== ======= ============== =============== ==========
+Chain  Clock      Flops   Scan in        Scan out        Inverted
+====== ========== ======= ============== =============== ==========
+0      clk_core   558     ``scan_in[0]`` ``scan_out[0]`` no
+1      clk_core   559     ``scan_in[1]`` ``scan_out[1]`` yes
+2      clk_core   558     ``scan_in[2]`` ``scan_out[2]`` no
+3      clk_core   559     ``scan_in[3]`` ``scan_out[3]`` yes
+4      clk_core   559     ``scan_in[4]`` ``scan_out[4]`` yes
+5      clk_core   558     ``scan_in[5]`` ``scan_out[5]`` no
+6      clk_core   559     ``scan_in[6]`` ``scan_out[6]`` yes
+7      clk_core   559     ``scan_in[7]`` ``scan_out[7]`` yes
+8      clk_ring   288     ``scan_in[8]`` ``scan_out[8]`` no
+9      clk_ring   288     ``scan_in[9]`` ``scan_out[9]`` no
+====== ========== ======= ============== =============== ==========
+
+The chains are those of run 8 (5,045 flops), the same as run 7's, and the scan shift simulation passed on all ten on run 8's final netlist. The reset synchronizers are not on a chain.
+
+Shifting runs both clocks at 10 ns (100 MHz). In the shift mode every port has 4.0 ns of input or output delay against its own clock, and ``scan_en`` has 4.0 ns maximum and 0 minimum input delay against the mean arrival of each clock, since it serves the chains of both. ``signoff`` passed the shift mode at SS, TT and FF in run 8 (setup +933.2 ps at SS, hold +6.8 ps at FF). In functional mode the block is timed with ``scan_en`` at 0, so the card must hold it low there. The SRAM enables are forced low while ``scan_en`` is high, so shifting never writes a memory.
+
+Power
+-----
+
+The supply grid ends in M8 and M9 straps over the whole block, 1.6 um wide at a pitch of 21.6 um for each net. The grid script places the centre of the first strap 5.4 um from the core's lower-left corner, which gives the positions below in die coordinates (run 8, final database).
+
+====== ===== ============ ======= ==================================== =====================
+Layer  Net   Direction    Straps  First strap                          Extent
+====== ===== ============ ======= ==================================== =====================
+M9     VSS   north-south  16      x 8.92 to 10.52                      y 2.151 to 169.029
+M9     VDD   north-south  15      x 19.72 to 21.32                     y 2.151 to 169.029
+M8     VSS   east-west    8       y 6.76 to 8.36                       x 4.56 to 334.52
+M8     VDD   east-west    7       y 17.56 to 19.16                     x 4.752 to 334.272
+====== ===== ============ ======= ==================================== =====================
+
+Each further strap of a net lies 21.6 um past the one before. The M9 straps are the block's supply pins (VDD 15 shapes, VSS 16 shapes). The M8 straps end 4.56 um or more inside the die edge and do not reach a neighbour's.
+
+``signoff`` analyses the static drop at the workload's power, at the typical corner (0.70 V), with an ideal supply at every M9 strap. The card must therefore feed every strap. The limit is 3% on each rail for the block and the card together, since their drops add. The card's share below is what run 8 leaves, rounded down.
+
+====== ====================== ========================== ==========================
+Rail   Block's drop           Left for the card's grid   Source
+====== ====================== ========================== ==========================
+VDD    1.62% (11.3 mV)        1.38% (9.6 mV)             run 8, ``signoff``
+VSS    1.27% (8.9 mV)         1.72% (12.0 mV)            run 8, ``signoff``
+====== ====================== ========================== ==========================
+
+The power at the workload is an estimate, since the SRAM part rests on the stated macro figures (2.5 mW for each 256x256 table, 2 mW for the history, 1 mW for each other macro) added to the fakeram Liberty power. The drop figures rest on it as well. The workload is the bench's sustained run, in functional mode at the typical corner, and glitch power is left out.
+
+========================= ============ ==========================
+Part                      Power        Source
+========================= ============ ==========================
+Whole block               32.98 mW     run 8, ``signoff``
+Macros (estimate)         19.59 mW     run 8, ``signoff``
+Combinational logic       5.46 mW      run 8, ``signoff``
+Sequential cells          4.86 mW      run 8, ``signoff``
+Clock tree                3.07 mW      run 8, ``signoff``
+Leakage, within the above 1.38 mW      run 8, ``signoff``
+========================= ============ ==========================
+
+Routing over the block
+----------------------
+
+The card may route nothing over the block. M1 to M7 carry the block's signals and clock trunks, and M8 and M9 its supply grid. The abstract obstructs M1 to M9 over the whole die except a strip 0.3 um high along the south edge, where the block has no shape. The card connects only to the pins listed above.
+
+Views
+-----
+
+``make views`` writes the views to ``build/flow/views/`` from the final database, and ``make final`` writes the rest to ``build/flow/final/``. The card takes the text views from ``views/`` as they are. ``make copy-views`` copies them there from a build, and ``signoff`` compares ``views/`` with the files that ``make views`` has just written. The Liberty figures must agree within 1% or 0.5 ps, and the other files word for word.
+
+======================================== ================ ======================================================================
+File                                     Make target      Written under
+======================================== ================ ======================================================================
+``views/cangas_cm.lef``                  ``make views``   abstract of the final database, occupied layers obstructed
+``views/cangas_cm_slow.lib``             ``make views``   SS, 0.63 V, 100 C, with the slow derates of the table in Clocks
+``views/cangas_cm_fast.lib``             ``make views``   FF, 0.77 V, 0 C, with the fast derates of the table in Clocks
+``views/cangas_cm_pins.csv``             ``make views``   final database
+``views/cangas_cm_clock_layers.rpt``     ``make views``   final database, the trunk check's table
+``final/cangas_cm.gds``                  ``make final``   final database streamed by KLayout with the platform's layer map
+``final/cangas_cm.v``                    ``make final``   final netlist
+``final/cangas_cm_slow.spef``            ``make final``   extraction of the final database
+``final/cangas_cm_fast.spef``            ``make final``   a copy of the slow SPEF, since the kit has one set of rules
+``views/cangas_cm.sdc``                  ``make views``   functional mode, with the input drivers
+======================================== ================ ======================================================================
+
+The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF and SDC are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/`` are now run 8's, byte for byte those that ``make views`` wrote from its final database.
+
+Each timing model is written in a session of its own corner, in functional mode, with propagated clocks, source latency 0 and the extracted parasitics. The models leave out the following:
+
+- input drivers, so the card's own drivers set the input transitions
+- the shift mode, so ``scan_en`` has no arc
+- power, and any limit on output load or transition
+
+Every arc runs between a port and a register, and no path from an input or to an output passes an SRAM (checked on run 8's final database at both corners), so the models do not rest on the typical-only SRAM views. The block's internal paths through the SRAMs do, and their slacks are estimates. Each model carries minimum and maximum clock-tree arcs on ``clk_core`` and ``clk_ring``, and the reset pins carry a setup arc only. VDD and VSS appear in the models as plain inputs of no capacitance, while the abstract gives them as power and ground pins. The abstract marks the clock pins as signal pins, and the models mark them as clocks.
+
+The clock-layer report lists every trunk net of both clocks, from the roots to the inputs of the last buffer level, with its wire on each layer. Run 8 has 95.7% of 4,866 um of trunk wire on M6 and M7, against 95%.
+
+What the checks cover
+---------------------
+
+Run 8's last whole ``signoff`` run (``build/signoff/run8b``) ended ``SIGNOFF OPEN``: it passed 29 checks, left the outline goal open and found four checks not applicable. Its rebuilt check found the committed views equal to the ones that ``make views`` wrote from the final database. The block is not signed off while the outline rows below are open.
+
+The run's own notes, and the run record, bound what it judged:
+
+- DRC runs the flow's KLayout deck on 126 of the die's 630 windows of 10 um in each run. On run 8 the whole run's draw and two more (seeds 1 and 2) took 211 distinct windows and found nothing beyond the stock rules, and 419 windows were not checked. On run 7 four draws took 232 distinct windows. Markers of the 17 rules that stock blocks break too (34,484 in run 8) are not judged. The SRAMs are black boxes taken as their LEF pins.
+- The kit has no antenna rules, so no antenna check was made.
+- The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
+- The router's own rule check reports markers on the detailed routing that ``signoff`` does not count. On run 7 it gave 628, and 494 of them lie at least 1 um inside a drawn window, where the deck found nothing beyond the stock rules (run 7 record). On run 8 it gave 687, the same on the routing stage's database as on the final one, and none of them names a net that the ECO rounds routed. 559 lie at least 1 um inside a window drawn on run 8, and at 508 of those the deck has no marker within 50 nm (run 8 record).
+- Timing ran at SS, TT and FF in both modes with ``signoff``'s own extraction. Paths through the SRAMs are estimates.
+- Equivalence was proved with ``scan_en`` at 0 only, and the crossing check judges structure only.
+- Power and IR drop are estimates, as stated in Power.
+
+Open items
+----------
+
+``signoff/pending`` lists two misses, both with one cause. In run 8's ``signoff`` run the die area is the open goal, and the floorplan check reports the starting utilization as pending. The history memory has no pin access when turned R90, and upright its 166.6 um length sets the height of the 2:1 core (Cangas-CM engine specification, section Floorplan and clocking).
+
+================================ ====================== ========== ==========================
+Row                              Figure                 Target     Source
+================================ ====================== ========== ==========================
+starting utilization             37.3%                  52%        run 8, floorplan check
+die area                         58,605 um2             42,500 um2 run 8, ``signoff``
+================================ ====================== ========== ==========================
+
+With these rows open, ``signoff`` ends in ``SIGNOFF OPEN`` and cannot pass its release bars.
