@@ -96,7 +96,7 @@ The figures of both columns are ``signoff``'s (run 7: ``build/signoff/run7c``; r
 DRC draws
 ---------
 
-``signoff run --only drc --seed N`` on run 8's final database, beside the other runs (``-j 3``). Seeds 3 and 4 were started beside the second whole run (``-j 2``) and had not ended when this record was written.
+``signoff run --only drc --seed N`` on run 8's final database, beside the other runs (``-j 3`` for seeds 1 and 2, ``-j 2`` for seeds 3 and 4).
 
 ======== ============ ========================================= ===========
 Draw     Time         Markers (stock rules)                     Verdict
@@ -104,9 +104,11 @@ Draw     Time         Markers (stock rules)                     Verdict
 whole    2,670 s      34,484 (17)                               pass
 seed 1   3,275 s      32,392 (17)                               pass
 seed 2   3,407 s      33,884 (18)                               pass
+seed 3   3,829 s      33,721 (18)                               pass
+seed 4   3,787 s      33,007 (18)                               pass
 ======== ============ ========================================= ===========
 
-The whole run's draw and seeds 1 and 2 took 211 distinct windows of the die's 630 (``runs/marker_sites.py``, windows told apart by the centres of their via shapes). ``runs/marker_sites.py`` puts 559 of the 687 router markers at least 1 um inside a window drawn on run 8; at 508 of them the deck has no marker within 50 nm, and at the other 51 only markers of the stock rules V5.M6.AUX.2, M4.S.5 and M5.S.5. No deck marker outside the stock classes was found, so no marker needed a fix in the flow. The M6.W.2 and V7.M7.EN.1 markers of run 3a's stacks did not come back in any draw.
+The whole run's draw and seeds 1 and 2 took 211 distinct windows of the die's 630, and seeds 3 and 4 brought that to 248 (``runs/marker_sites.py``, windows told apart by the centres of their via shapes), so new draws still add windows, about 18 a draw. The five draws put 603 of the 687 router markers at least 1 um inside a drawn window; at 541 of them the deck has no marker within 50 nm, and at the other 62 only markers of the stock rules V5.M6.AUX.2, M4.S.5 and M5.S.5. No deck marker outside the stock classes was found, so no marker needed a fix in the flow. The M6.W.2 and V7.M7.EN.1 markers of run 3a's stacks did not come back in any draw.
 
 What we would fix next
 ----------------------
