@@ -58,7 +58,7 @@ Run 8's file has 747 rows: 716 signal pins and 31 supply straps.
 Return ring
 -----------
 
-We checked in run 8's pin order file that each ``ring_out[i]`` lies at the same y and on the same layer as ``ring_in[i]``, for all 288 bits, with ``ring_in`` on the west edge and ``ring_out`` on the east edge. Engines placed in R0 at the same y, each against the east edge of its western neighbour, therefore join every ring bit by abutment, since the two pin shapes of a bit touch on the shared edge. A mirrored engine would turn its ring edges round, so every engine of the row must stand in R0. The first engine's ``ring_in`` and the last engine's ``ring_out`` are wired by the card.
+In run 8's pin order file each ``ring_out[i]`` lies at the same y and on the same layer as ``ring_in[i]``, for all 288 bits, with ``ring_in`` on the west edge and ``ring_out`` on the east edge. Engines placed in R0 at the same y, each against the east edge of its western neighbour, therefore join every ring bit by abutment, since the two pin shapes of a bit touch on the shared edge. A mirrored engine would turn its ring edges round, so every engine of the row must stand in R0. The first engine's ``ring_in`` and the last engine's ``ring_out`` are wired by the card.
 
 ``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The latency is fixed and the engine never stalls the ring, so a row of 24 engines delays a word by 48 cycles. During a ring reset ``ring_out`` is zero from the second ``clk_ring`` edge after ``rst_ring_n`` falls until the first word that enters after release reaches the exit stage, and the engines east of it pass those zero words on. A word in flight is dropped whole, every change of ``ring_out`` follows a ``clk_ring`` edge, and a core reset does not disturb the ring (Cangas-CM interface, sections Ring and Resets).
 

@@ -105,7 +105,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 ## Open items
 
 - The outline: die area 58,605 um2 against at most 42,500 um2, and starting utilization 37.3% against 52% (`signoff/pending`). The history memory turned R90 has no pin access, and upright its length sets the height of the 2:1 core; the floorplan section of the specification derives the bound (design review D4, runs/trial1-r90.rst). With these rows `signoff` ends in `SIGNOFF OPEN`, and the block is not signed off.
-- Run 8 against run 7: the tree stage now lines each remote clock feed up with its repeater, so routing crosses the tables straight (worst clock pin 47.7 ps after routing, against 69.8 ps, and the ECO touched no clock net), but the moved feeds lengthened upper tree nets, whose drivers stepped up to BUFx24. One branch arrives about 20 ps later, and against run 7 setup fell from +84.4 to +62.9 ps, skew rose from 40.1 to 50.8 ps and insertion delay from 286.8 to 307.3 ps, all within their limits (runs/run8.rst). A trial that moved the repeaters instead pulled one repeater away from its flops; the next tree stage should line the two up without lengthening either side.
+- Run 8 against run 7: the tree stage now lines each remote clock feed up with its repeater, so routing crosses the tables straight (worst clock pin 47.7 ps after routing, against 69.8 ps, and the ECO touched no clock net), but the moved feeds lengthened upper tree nets, whose drivers stepped up to BUFx24. One branch arrives about 20 ps later, and against run 7 setup fell from +84.4 to +62.9 ps, skew rose from 40.1 to 50.8 ps and insertion delay from 286.8 to 307.3 ps, all within their limits (runs/run8.rst). The finer cause is the spread of the thirteen lined-up feeds along one column on the east edge of the westmost tables, which adds about 55 um to each of two upper tree nets. Three trials of the tree stage, none routed, did not mend it: moving the repeaters pulled one away from its flops, moving them within their loads' span gave skew 46.0 and insertion 323.6 ps against run 8's 46.6 and 324.6 ps at the tree stage, and one shared crossing for each group of remote branches gave 53.3 and 334.3 ps (run 7: 40.9 and 308.5 ps; placement estimates, runs/run8.rst).
 - Trunk wire: 95.7% on M6 and M7 against 95% (0.7 points of margin, run 8). The trunk stage routes the trunk nets under 99% again behind pin windows of 0.5 um for nine router iterations, and the nets that the router still names in windows of 1 um and then 2 um. What stays off M6 and M7 is mostly the via stacks' jogs at the pins of the trunk nets; the 0.5 um windows alone left violations that no further iteration cleared.
 - The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the ECO's wires get the router's rule check and up to four repair passes (stage `7_drc`). On run 8 that check reports 687 markers over the whole final layout, none on a net that the ECO routed (run 7: 628, which came with the stock detailed routing). `signoff`'s DRC judges a sample of the die's windows, 126 of 630 a draw; the draws on run 8 are listed in runs/run8.rst.
 - The SRAM offset is stated for each corner, 80 ps at the slow corner and 50 ps at the fast corner, since it is the delay of tree levels and shrinks with the cell delays. With one figure for both corners the window could not be met (run 3: 44.4 to 92.1 ps early against 70 ps).
