@@ -114,7 +114,7 @@ A second trial (``build/run11``, tree stage only) gave the remote branches of on
 DRC draws
 ---------
 
-``signoff run --only drc --seed N`` on run 8's final database, beside the other runs (``-j 3`` for seeds 1 and 2, ``-j 2`` for seeds 3 and 4).
+``signoff run --only drc --seed N`` on run 8's final database, beside the other runs (``-j 3`` for seeds 1 and 2, ``-j 2`` for seeds 3 to 11; seeds 5 to 11 ran two or three at a time beside the clean-clone rebuild).
 
 ======== ============ ========================================= ===========
 Draw     Time         Markers (stock rules)                     Verdict
@@ -124,13 +124,20 @@ seed 1   3,275 s      32,392 (17)                               pass
 seed 2   3,407 s      33,884 (18)                               pass
 seed 3   3,829 s      33,721 (18)                               pass
 seed 4   3,787 s      33,007 (18)                               pass
+seed 5   2,991 s      32,926 (18)                               pass
+seed 6   3,177 s      34,708 (18)                               pass
+seed 7   3,219 s      33,056 (18)                               pass
+seed 8   3,279 s      33,064 (18)                               pass
+seed 9   3,373 s      34,732 (18)                               pass
+seed 10  3,242 s      34,382 (18)                               pass
+seed 11  3,229 s      35,015 (18)                               pass
 ======== ============ ========================================= ===========
 
-The whole run's draw and seeds 1 and 2 took 211 distinct windows of the die's 630, and seeds 3 and 4 brought that to 248 (``runs/marker_sites.py``, windows told apart by the centres of their via shapes), so new draws still add windows, about 18 a draw. The five draws put 603 of the 687 router markers at least 1 um inside a drawn window; at 541 of them the deck has no marker within 50 nm, and at the other 62 only markers of the stock rules V5.M6.AUX.2, M4.S.5 and M5.S.5. No deck marker outside the stock classes was found, so no marker needed a fix in the flow. The M6.W.2 and V7.M7.EN.1 markers of run 3a's stacks did not come back in any draw.
+The whole run's draw and seeds 1 and 2 took 211 distinct windows of the die's 630, and seeds 3 and 4 brought that to 248 (``runs/marker_sites.py``, windows told apart by the centres of their via shapes). Seeds 5 to 11 added 16, 18, 10, 14, 10, 7 and 5, so the twelve draws took 328 distinct windows; the draws overlap far more than uniform draws would, and the last ones added few. 302 windows were never drawn. The twelve draws put 616 of the 687 router markers at least 1 um inside a drawn window; at 553 of them the deck has no marker within 50 nm, and at the other 63 only markers of the stock rules V5.M6.AUX.2, M4.S.5 and M5.S.5. No deck marker outside the stock classes was found in any draw, so no marker needed a fix in the flow. The M6.W.2 and V7.M7.EN.1 markers of run 3a's stacks did not come back in any draw.
 
 What we would fix next
 ----------------------
 
 - The line-up of the remote feeds: keep the feed on a pin of its tree net and the repeater amid its loads, and line the two up at a height that lengthens neither, or let the driver sizing leave out the stubs that the line-up adds. Then judge setup, skew and insertion against run 7 at the tree stage.
 - The trunk stage's first pass: the markers at the ctx3 SRAM feed and at a remote repeater's pins came from the 0.5 um windows; wider windows only at such pins would save the second and third passes.
-- More DRC draws, until new seeds stop adding windows.
+- DRC beyond the twelve draws: 302 windows were never drawn, and the last draws added few new ones.

@@ -22,7 +22,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 | Hold slack, every mode and corner | 0 | +6.8 ps (FF); every mode and corner passes | `signoff`, run 8 |
 | Slew, capacitance, fanout | Liberty, 120 ps | pass; no pin over 120 ps, worst 106.8 ps at a data pin (SS) | `signoff`, run 8 |
 | Router violations, opens, shorts | 0 | 0, 0, 0 | `signoff`, run 8 |
-| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes in the whole run's draw and in four more (seeds 1 to 4), 248 distinct windows of 630 (runs/run8.rst) | `signoff`, run 8 |
+| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes in the whole run's draw and in eleven more (seeds 1 to 11), 328 distinct windows of 630 (runs/run8.rst) | `signoff`, run 8 |
 | LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, run 8 |
 | Static IR drop | 3% | 1.62% (11.3 mV) | `signoff`, run 8 |
 | Power on the workload | | 33.0 mW, of which 19.6 mW macros and 3.1 mW clock | `signoff`, run 8 |
