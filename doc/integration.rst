@@ -3,7 +3,7 @@ Cangas-CM integration notes
 
 Cangas-CM is one engine of the compression card, a flat ASAP7 block (``cangas_cm``) with ten SRAM macros. The card carries 24 engines in a row on the return ring. Each engine abuts its neighbours, so the ring passes from one engine to the next with no card wiring, while the streams, clocks, resets and scan are wired by the card from the north edge. Port behaviour is given in the Cangas-CM interface notes and the coding arithmetic in the Cangas-CM engine specification.
 
-Every figure below names the run that gave it. Most are from run 8, the block as it now stands, and come from its final database, its last whole ``signoff`` run (``build/signoff/run8b``) and the run table in ``runs/``. A statement about run 7 names run 7. Run 8 is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates.
+Every figure below names the run that gave it. Most are from run 8, the block as it now stands, and come from its final database, its last whole ``signoff`` run (``build/signoff/run8b``) and the run table in ``runs/``. A statement about run 7 names run 7. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb: every database from synthesis to the final one is byte-identical to run 8's, and both of its ``signoff`` runs (``build/signoff/cangas_cm`` and the release run ``build/signoff/release``) gave run 8's figures in every figure but the bench's simulation time (runs/release-1.0.rst). A figure of run 8 below is therefore the release's as well. Run 8 is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates.
 
 Outline
 -------
@@ -256,4 +256,4 @@ starting utilization             37.3%                  52%        run 8, floorp
 die area                         58,605 um2             42,500 um2 run 8, ``signoff``
 ================================ ====================== ========== ==========================
 
-With these rows open, ``signoff`` ends in ``SIGNOFF OPEN`` and cannot pass its release bars.
+With these rows open, ``signoff`` ends in ``SIGNOFF OPEN``, and the release run of release 1.0 ended in ``SIGNOFF FAIL`` on the die area goal alone (runs/release-1.0.rst).

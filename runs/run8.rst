@@ -109,7 +109,7 @@ Setup slack, SS (stage report)           +48.1 ps     +48.1 ps     +48.1 ps
 
 The trial is no better than run 8, and the feeds' places show why. After the tap rounds all six remote leaf feeds hang on ``clknet_2_2_0_clk_core`` and all seven gate-group feeds on ``clknet_1_1_0_clk_core``, in one column on the east edge of the westmost tables (x 146.3 um). In run 7 they stood in clumps at the nets' own pins (gate feeds at y 23.5 to 24.6 and 68.0 to 68.3 um, leaf feeds at 36.2 to 42.1 um), so the two nets stayed short. Lined up, they spread along the column from y 12.2 to 67.2 um (run 8), which adds a spine of about 55 um to each net; the loads of ``clkbuf_1_1_0_clk_core`` saw 56.2 ps against 48.1, those of ``clkbuf_2_2_0_clk_core`` 58.1 against 48.0, and both were stepped to BUFx24. The repeaters' loads span only 1.1 to 16.7 um in height, far from the clumps, so moving the repeaters inside their spans leaves nearly the whole offset to the feeds. The cost of the line-up is thus the spread of thirteen feeds along one column, not the sizing rule.
 
-A second trial (``build/run11``, tree stage only) gave the remote branches of one kind on one side of the macros a shared crossing: one feed beside the tree, one repeater at the far edge of the tables, and the branches' own buffers left amid their loads behind that repeater. The thirteen crossings became three (the four westmost leaf branches, 34 flops; the seven gate groups, 256 flops; and leaves 139 and 140, which cross no macro), the upper drivers kept run 7's sizes, and the tap rounds hung the leaf crossing on ``clknet_1_1_0_clk_core`` and the gate crossing on ``clknet_0_clk_core``, as high as the tree goes. It was worse: skew 53.3 ps and insertion 334.3 ps at the slow corner (placement estimates, setup +48.1 ps, hold +34.4 ps slow and +14.9 ps fast), with the latest flops in ``u_ctx4`` behind the shared gate crossing. One tap for 256 gated flops balances them only as a whole, and the extra level leaves no higher net to tap. Neither trial was routed, and the regression of run 8 on setup, skew and insertion is still open.
+A second trial (``build/run11``, tree stage only) gave the remote branches of one kind on one side of the macros a shared crossing: one feed beside the tree, one repeater at the far edge of the tables, and the branches' own buffers left amid their loads behind that repeater. The thirteen crossings became three (the four westmost leaf branches, 34 flops; the seven gate groups, 256 flops; and leaves 139 and 140, which cross no macro), the upper drivers kept run 7's sizes, and the tap rounds hung the leaf crossing on ``clknet_1_1_0_clk_core`` and the gate crossing on ``clknet_0_clk_core``, as high as the tree goes. It was worse: skew 53.3 ps and insertion 334.3 ps at the slow corner (placement estimates, setup +48.1 ps, hold +34.4 ps slow and +14.9 ps fast), with the latest flops in ``u_ctx4`` behind the shared gate crossing. One tap for 256 gated flops balances them only as a whole, and the extra level leaves no higher net to tap. A third trial (``build/run12``, tree stage only) kept run 8's line-up and added a balancing step after the driver sizing: each of the six level-one and level-two tree buffers was tried one size up and down, and a step was kept where the slow corner's skew fell by more than 1 ps without a rise in insertion, fast-corner skew, SRAM miss or clock slew. The flops' arrivals by branch showed where run 8 loses: the 697 flops under ``clkbuf_2_2_0_clk_core`` arrive 19 ps later than in run 7 (mean 312.2 against 293.0 ps), the other branches 2 to 7 ps later. The step took ``clkbuf_2_2_0_clk_core`` back from BUFx24 to BUFx16f (its input loads the spread net above it) and found nothing more: skew 44.1 ps and insertion 322.1 ps at the slow corner, against run 8's 46.6 and 324.6 ps and run 7's 40.9 and 308.5 ps. None of the three trials was routed, and the regression of run 8 on setup, skew and insertion is still open.
 
 DRC draws
 ---------
