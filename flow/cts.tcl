@@ -391,6 +391,22 @@ proc place_on_net {buffer point} {
   $buffer setPlacementStatus PLACED
 }
 
+# The height span of a repeater's loads
+proc load_span {repeater} {
+  set low {}
+  set high {}
+  foreach iterm [load_pins_of [[$repeater findITerm Y] getNet]] {
+    lassign [$iterm getAvgXY] found x y
+    if {$low eq {} || $y < $low} {
+      set low $y
+    }
+    if {$high eq {} || $y > $high} {
+      set high $y
+    }
+  }
+  return [list $low $high]
+}
+
 # A repeater on a long tap wire keeps its slew in bounds. An SRAM gate's repeater stands
 # halfway, so that the feed and the repeater each drive half of the wire to a single pin. A
 # gate group's repeater stands amid its gates, so that the long wire ends on one input and
@@ -405,13 +421,23 @@ proc place_feed {feed repeater point fraction} {
   if {$fraction == 1.0} {
     set feed_point [slide [list $feed_x $feed_y] $point]
     set repeater_point [slide $point [list $feed_x $feed_y]]
-    # The feed then moves along the macro's edge to the repeater's height, so that the wire
-    # between them crosses the macros as one straight trunk wire. With the two 22 um apart,
-    # routing took such a wire 25 um round the context tables and left 69.8 ps of slew at
-    # the repeater (run 7). The feed's own input wire runs in the channel instead.
-    set lined_up [list [lindex $feed_point 0] [lindex $repeater_point 1]]
-    if {$repeater_point ne $point && ![in_macro {*}$lined_up]} {
-      set feed_point $lined_up
+    # The two then stand at one height, so that the wire between them crosses the macros as
+    # one straight trunk wire. With the two 22 um apart, routing took such a wire 25 um round
+    # the context tables and left 69.8 ps of slew at the repeater (run 7). The height is the
+    # feed's, as long as the repeater stays within 15 um of its loads' span: feeds moved to
+    # their repeaters' heights spread 55 um along one column and lengthened two upper tree
+    # nets by as much, and the 697 flops under one of them arrived 19 ps later (run 8). A
+    # repeater 20 to 27 um from its loads left 58 to 66 ps of slew there (tree trial).
+    if {$repeater_point ne $point} {
+      lassign [load_span $repeater] low high
+      set reach [expr {15 * $::dbu}]
+      set level [expr {min(max([lindex $feed_point 1], $low - $reach), $high + $reach)}]
+      set moved_repeater [list [lindex $repeater_point 0] $level]
+      set lined_up [list [lindex $feed_point 0] $level]
+      if {![in_macro {*}$moved_repeater] && ![in_macro {*}$lined_up]} {
+        set repeater_point $moved_repeater
+        set feed_point $lined_up
+      }
     }
     $feed setLocation {*}$feed_point
   }
@@ -636,6 +662,77 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# REMOTE FEED CHECK
+# The tap rounds judge a move from the drivers' arrivals, but a remote feed is placed again on
+# its new net, and its crossing with it, so the move can land far from the estimate: one leaf
+# branch hung a level higher arrived 40 ps before the flop mean (tree trial after run 8).
+# Each remote feed that still misses by more than 15 ps tries its net, the net above and the
+# tree nets below, each with five feed sizes, placed and estimated in full, and keeps the
+# best that leaves its repeater's input under the clock slew aim of the driver sizing below.
+set feed_check_sizes {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f}
+set clock_slew_aim 46.0
+# The flop means move by well under 1 ps with one branch, so they are read once, and each
+# trial estimates the parasitics again and reads only its own registers.
+proc feed_trial_cost {name feed repeater} {
+  estimate_parasitics -placement
+  set cost [worst_miss [tap_misses [dict get $::taps $name]]]
+  set pin [pin_of [$repeater findITerm A]]
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_slew_aim} {
+    set cost [expr {$cost + 1000.0}]
+  }
+  return $cost
+}
+update_flop_means
+foreach name [dict keys $feed_repeaters] {
+  if {[string match clkbuf_sram_* $name] || ![dict exists $taps $name]} {
+    continue
+  }
+  lassign [dict get $feed_repeaters $name] repeater point fraction
+  set feed [$block findInst $name]
+  set iterm [$feed findITerm A]
+  set miss [worst_miss [tap_misses [dict get $taps $name]]]
+  if {$miss <= 15.0} {
+    continue
+  }
+  set current [$iterm getNet]
+  set nets [list $current]
+  set path [nets_to_root $current clk_core]
+  if {[llength $path] > 1} {
+    lappend nets [lindex $path 1]
+  }
+  foreach load [$current getITerms] {
+    if {[$load isInputSignal] && [regexp {^clkbuf_[0-9]+_[0-9]+_0_clk_core$} [[$load getInst] getName]]} {
+      lappend nets [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+  set original [[$feed getMaster] getName]
+  set best [list $miss $current $original]
+  foreach net $nets {
+    foreach size $feed_check_sizes {
+      $iterm disconnect
+      $iterm connect $net
+      $feed swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      place_feed $feed $repeater $point $fraction
+      set cost [feed_trial_cost $name $feed $repeater]
+      if {$cost < [lindex $best 0]} {
+        set best [list $cost $net ${size}_ASAP7_75t_L]
+      }
+    }
+  }
+  lassign $best cost net master
+  $iterm disconnect
+  $iterm connect $net
+  $feed swapMaster [[ord::get_db] findMaster $master]
+  place_feed $feed $repeater $point $fraction
+  puts [format "remote feed %s: %.1f ps from its aim on %s as %s, %.1f ps on %s as %s" $name $miss \
+    [$current getName] $original $cost [$net getName] $master]
+}
+# Each feed's place, net and repeater, for the log
+foreach name [dict keys $feed_repeaters] {
+  set repeater [lindex [dict get $feed_repeaters $name] 0]
+  set feed [$block findInst $name]
+  puts "feed $name at [$feed getLocation] on [[[$feed findITerm A] getNet] getName], repeater at [$repeater getLocation], loads [load_span $repeater]"
+}
 # Buffers left without loads
 set idle {x}
 while {[llength $idle]} {
@@ -658,7 +755,6 @@ while {[llength $idle]} {
 # up to four times. The SRAM feeds are left to their own sizing below, which aims them at
 # their window.
 set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-set clock_slew_aim 46.0
 
 proc size_clock_drivers {} {
   set block [ord::get_db_block]
