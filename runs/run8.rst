@@ -35,7 +35,7 @@ clk_core insertion delay                 303.6 ps        307.1 ps
 SRAM window miss                         14.3 ps         13.6 ps
 ======================================== =============== ===============
 
-The lower setup slack comes with the line-up. Moving a feed along the channel lengthens the tree net that it hangs on, and the stage's driver sizing then stepped ``clkbuf_1_1_0_clk_core`` and ``clkbuf_2_2_0_clk_core`` up to BUFx24 (BUFx16f in run 7) and the root buffer ``clkbuf_port_clk_core15670`` to BUFx24. The branch under ``clkbuf_2_2_0_clk_core`` arrives about 20 ps later, and the worst path (``p4[10]`` to ``u_mixer.dot_digit_q[61]``) launches at 302.1 ps against 281.7 ps in run 7. A trial that moved the repeater to the feed's height instead (tree stage only, ``build/run9``) kept the upper sizes of run 7, but pulled ``clkbuf_leaf_166_clk_core_repeater`` away from its flops after a tap round: 66.3 ps on the estimates, still 58.4 ps at BUFx24. It was not routed.
+The lower setup slack comes with the line-up. Moving a feed along the channel lengthens the tree net that it hangs on, and the stage's driver sizing then stepped ``clkbuf_1_1_0_clk_core`` and ``clkbuf_2_2_0_clk_core`` up to BUFx24 (BUFx16f in run 7) and the root buffer ``clkbuf_port_clk_core15670`` to BUFx24. The branch under ``clkbuf_2_2_0_clk_core`` arrives about 20 ps later, and the worst path (``p4[10]`` to ``u_mixer.dot_digit_q[61]``) launches at 302.1 ps against 281.7 ps in run 7. A trial that moved the repeater to the feed's height instead (tree stage only, ``build/run9_old_trial``) kept the upper sizes of run 7, but pulled ``clkbuf_leaf_166_clk_core_repeater`` away from its flops after a tap round: 66.3 ps on the estimates, still 58.4 ps at BUFx24. It was not routed.
 
 Trunk stage
 -----------

@@ -4,11 +4,11 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 
 ![Routed layout of run 8: macros outlined and named, placed cells in grey, M6 signal wiring (mostly the ring) in blue, clock trunks in yellow; supply hidden](runs/layout.png)
 
-**The block is not signed off: two outline targets of the specification are open.** Release 1.0 is run 8 rebuilt by `make signoff` from a clean clone of commit 52991fb, byte for byte (runs/release-1.0.rst). Its whole `signoff` run, like run 8's (flow of commit 43d1fff, `build/signoff/run8b`, runs/run8-signoff.txt), ends in `SIGNOFF OPEN cangas_cm: 29 passed; open: goals`, and the release run (`--release`) ends in `SIGNOFF FAIL` on the same goal: every check that it makes passes except the outline goal, and the open rows of `signoff/pending` are the die area (58,605 um2 against at most 42,500 um2) and the starting utilization (37.3% against 52%). Both have one cause. The history memory has no pin access when turned R90 (runs/trial1-r90.rst), and a memory is not turned in a real process, so it stands upright and its 166.6 um length sets the height of the 2:1 core. The floorplan section of the specification derives the bound: no 2:1 core that holds the memory upright is smaller than 333.72 x 166.86 um, and in it no floorplan exceeds 37.3%. The project's own checks pass on the same layout. Run 8 is the routed block of the hand-off; run 7, signed off before the outline goal was set, had better setup slack, skew and insertion delay (runs/run8.rst).
+**The block is not signed off: two outline targets of the specification are open.** Release 1.0 is run 8 rebuilt by `make signoff` from a clean clone of commit 52991fb, byte for byte (runs/release-1.0.rst). Its whole `signoff` run, like run 8's (flow of commit 43d1fff, `build/signoff/run8b`, runs/run8-signoff.txt), ends in `SIGNOFF OPEN cangas_cm: 29 passed; open: goals`, and the release run (`--release`) ends in `SIGNOFF FAIL` on the same goal: every check that it makes passes except the outline goal, and the open rows of `signoff/pending` are the die area (58,605 um2 against at most 42,500 um2) and the starting utilization (37.3% against 52%). Both have one cause. The history memory has no pin access when turned R90 (runs/trial1-r90.rst), and a memory is not turned in a real process, so it stands upright and its 166.6 um length sets the height of the 2:1 core. The floorplan section of the specification derives the bound: no 2:1 core that holds the memory upright is smaller than 333.72 x 166.86 um, and in it no floorplan exceeds 37.3%. The project's own checks pass on the same layout. Run 8 is the routed block of the hand-off; run 7, signed off before the outline goal was set, had better setup slack, skew and insertion delay (runs/run8.rst). Run 9, whose tree stage (commit a530600) mends that (setup +80.4 ps, skew 39.1 ps, insertion delay 287.5 ps), failed `signoff`'s routing and DRC checks on one M2 corner-to-corner spacing that its trunk stage made, so it is not the hand-off (runs/run9.rst).
 
 ## Release 1.0
 
-- Commit: the figures come from commit 52991fb, rebuilt by `make signoff` in a clean clone with an empty build folder (4 h 17 min, exit 0). Every database from synthesis to the final one is byte-identical to run 8's, and the GDS has the same geometry. Later commits change records and notes only.
+- Commit: the figures come from commit 52991fb, rebuilt by `make signoff` in a clean clone with an empty build folder (4 h 17 min, exit 0). Every database from synthesis to the final one is byte-identical to run 8's, and the GDS has the same geometry. Commit a530600 changes the tree stage, so `make` from later commits builds run 9's flow, not the release.
 - `signoff` on that build: `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: lock, frozen, antenna, levels`. The release run, `signoff run signoff/cangas_cm.toml --release`, ended `SIGNOFF FAIL cangas_cm (not signed off): 29 passed; failed: goals` (41 min), since the release bars leave nothing open. Every figure of both runs equals run 8's except the bench's simulation time (runs/release-1.0.rst).
 - Closed: function, bench, coverage and mutants; timing in both modes at every corner; electrical rules; routing; DRC in the drawn windows (twelve draws on run 8, 328 of 630 windows, nothing beyond the stock classes); LVS as metal traced to pins; power and IR drop; the hand-off views, held to the rebuilt ones; every own check (clock slew, skew, insertion, SRAM window, trunk layers, SLVT share, scan shift, unknowns after reset, floorplan).
 - Open, in `signoff/pending`: the die area, 58,605 um2 against at most 42,500 um2, and the starting utilization, 37.3% against 52%. Both come from the history memory, which has no pin access when turned R90 and upright sets the height of the 2:1 core with its 166.6 um length.
@@ -108,13 +108,14 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 | `make signoff` | everything from a clean checkout, then the whole `signoff` run and the own checks; either one failing fails it |
 | `make cases` | regenerates `tests/cases/` from the model |
 
-`build/` holds every result and is rebuilt from the committed files. `make signoff` in a clean clone of commit 52991fb, with an empty build folder, took 4 h 17 min with the Makefile's thread counts, wrote databases byte-identical to run 8's, and ended with exit 0: `SIGNOFF OPEN` with only the outline goal open, and every own check passing (runs/release-1.0.rst). The same rebuild of commit c7edeed reproduced run 7 (runs/run7.rst).
+`build/` holds every result and is rebuilt from the committed files. `make signoff` in a clean clone of commit 52991fb, with an empty build folder, took 4 h 17 min with the Makefile's thread counts, wrote databases byte-identical to run 8's, and ended with exit 0: `SIGNOFF OPEN` with only the outline goal open, and every own check passing (runs/release-1.0.rst). The same rebuild of commit c7edeed reproduced run 7 (runs/run7.rst). From commit a530600 on, `make` builds run 9's tree stage; run 9's stages from routing on ran by `make` in `build/run9`, and its tree-stage database, made again by the committed script, came out byte-identical (runs/run9.rst). That build fails `signoff` on one DRC marker (Open items).
 
 ## Open items
 
 - The outline: die area 58,605 um2 against at most 42,500 um2, and starting utilization 37.3% against 52% (`signoff/pending`). The history memory turned R90 has no pin access, and upright its length sets the height of the 2:1 core; the floorplan section of the specification derives the bound (design review D4, runs/trial1-r90.rst). With these rows `signoff` ends in `SIGNOFF OPEN`, and the block is not signed off.
-- Run 8 against run 7: the tree stage now lines each remote clock feed up with its repeater, so routing crosses the tables straight (worst clock pin 47.7 ps after routing, against 69.8 ps, and the ECO touched no clock net), but the moved feeds lengthened upper tree nets, whose drivers stepped up to BUFx24. One branch arrives about 20 ps later, and against run 7 setup fell from +84.4 to +62.9 ps, skew rose from 40.1 to 50.8 ps and insertion delay from 286.8 to 307.3 ps, all within their limits (runs/run8.rst). The finer cause is the spread of the thirteen lined-up feeds along one column on the east edge of the westmost tables, which adds about 55 um to each of two upper tree nets. Four trials of the tree stage, none routed, did not mend it: moving the repeaters pulled one away from its flops, moving them within their loads' span gave skew 46.0 and insertion 323.6 ps against run 8's 46.6 and 324.6 ps at the tree stage, one shared crossing for each group of remote branches gave 53.3 and 334.3 ps, and a balancing step that sizes the upper tree buffers gave 44.1 and 322.1 ps (run 7: 40.9 and 308.5 ps; placement estimates, runs/run8.rst).
-- Trunk wire: 95.7% on M6 and M7 against 95% (0.7 points of margin, run 8). The trunk stage routes the trunk nets under 99% again behind pin windows of 0.5 um for nine router iterations, and the nets that the router still names in windows of 1 um and then 2 um. What stays off M6 and M7 is mostly the via stacks' jogs at the pins of the trunk nets; the 0.5 um windows alone left violations that no further iteration cleared.
+- Run 8 against run 7, and run 9: run 8's tree stage lined each remote clock feed up with its repeater by moving the feed, which spread thirteen feeds 55 um along one column and lengthened two upper tree nets; the 697 flops of one branch arrived 19 ps later, and setup fell from +84.4 to +62.9 ps, skew rose from 40.1 to 50.8 ps and insertion delay from 286.8 to 307.3 ps (runs/run8.rst). Run 9's tree stage (commit a530600) moves the repeater to the feed's height instead, within 15 um of its loads, and then tries each remote feed that misses its aim by more than 15 ps on its net and the nets above and below at five sizes. Run 9 gives setup +80.4 ps, skew 39.1 ps, insertion delay 287.5 ps, worst clock pin 47.7 ps and the SRAM clocks within 13.5 ps, and its ECO touched no clock net (runs/run9.rst); setup stays 4.0 ps under run 7's and insertion 0.7 ps over it, and the tree stage takes about 57 min against 15.
+- Run 9 is not signed off: `signoff`'s routing and DRC checks both fail on one M2 corner-to-corner spacing at (127.39, 165.61) um between the data net `_20516_` and the access of the trunk net `clknet_4_5_0_clk_core`, which the trunk stage routed with the other nets held. The router does not judge corner spacing against held shapes, and the rule-check stage after the ECO compares with the trunk stage's database, so it does not see a marker that the trunk stage made. The fix belongs in the trunk stage (a rule check of its new wires against the routing stage and a repair pass); it was not made, so the hand-off, `views/`, `runs/signoff.csv` and the integration notes stay run 8's.
+- Trunk wire: 95.7% on M6 and M7 against 95% (0.7 points of margin, run 8). The trunk stage routes the trunk nets under 99% again behind pin windows of 0.5 um for nine router iterations, and the nets that the router still names in windows of 1 um and then 2 um. What stays off M6 and M7 is mostly the via stacks' jogs at the pins of the trunk nets; the 0.5 um windows alone left violations that no further iteration cleared. Run 9 gives 95.76% of 4,865.5 um: of the 206 um off M6 and M7, 200 um lie within 0.6 um of a pin. The point of margin aimed at needs 11.6 um less, which only fewer trunk pins (fewer, stronger last-level buffers) could give; that was not tried.
 - The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the ECO's wires get the router's rule check and up to four repair passes (stage `7_drc`). On run 8 that check reports 687 markers over the whole final layout, none on a net that the ECO routed (run 7: 628, which came with the stock detailed routing). `signoff`'s DRC judges a sample of the die's windows, 126 of 630 a draw; the draws on run 8 are listed in runs/run8.rst.
 - The SRAM offset is stated for each corner, 80 ps at the slow corner and 50 ps at the fast corner, since it is the delay of tree levels and shrinks with the cell delays. With one figure for both corners the window could not be met (run 3: 44.4 to 92.1 ps early against 70 ps).
 - The mutant that survived run 7's first whole run, bit 6 of the uncorrectable-error count stuck at 0, needs 64 uncorrectable reads in one block, and the documented injection gives at most three. The bench's test `history_fault` runs the history macro's model as a faulty macro that reads every word with data bits 0 and 1 flipped (the reference model does the same), so that its two blocks count 519 and 242 uncorrectable reads; the mutant is caught there. The bench's `frozen` case (mixer rate 0) catches the lane-5 Booth-digit mutant, and the context-table model's check of read and write-back pairs catches a table chip enable stuck high.
