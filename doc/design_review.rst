@@ -44,20 +44,20 @@ D4               high     The history memory turned R90 along the north edge    
                           has no pin access point (DRT-0073 on its first pin     166.6 um length sets the core height of the 2:1 outline.     check in CI, ``signoff`` routing
                           at every position tried), and a real process does not  Starting utilization falls from 52% to about 37%, which
                           turn a memory either.                                  stays open as a missed target, and so does the die area
-                                                                                 (58,605 um2 against 42,500 um2, run 8).
+                                                                                 (58,605 um2 against 42,500 um2, run 10).
 ================ ======== ====================================================== ============================================================ ==============================================
 
 Outcomes of the first full pass
 -------------------------------
 
-The first full pass (run 3a, then run 3 with the new clock-tree stage, then runs 4, 6, 7 and 8) covered the findings that need a layout. The figures are from the run records under ``runs/``.
+The first full pass (run 3a, then run 3 with the new clock-tree stage, then runs 4, 6, 7, 8 and 10) covered the findings that need a layout. The figures are from the run records under ``runs/``.
 
 ======== ============== ==========================================================================================
 Finding  Run            Outcome
 ======== ============== ==========================================================================================
-R2       3a, 3, 8       ``signoff`` timed ``shift`` at three corners. Run 3a missed hold by 16.3 ps at 27 to 32 ``scan_en`` SE pins, as ``scan_en`` is timed from the clk_ring mean into late clk_core flops. With 57 ps of skew in run 3, every shift path passes. The scan shift simulation passed on all ten chains of the final netlist. Run 8 passes shift at every corner (hold +6.8 ps at FF). Closed.
-R3       3a, 3, 4, 6-8  The trunk-layer script on the routed database gave 83.4% (3a) and 91.9% (3) on M6 and M7 against 95%. In run 3 the stock global router left three trunk nets and a gate net wholly on M4 and M5; run 4 takes the trunk nets' guides from the alternative global router and gave 95.7% after routing and 95.5% on the final database. Run 6 double-spaces the trunk nets: 95.0% after routing, 90.9% after the ECO round routed them again. Run 7 holds every untouched net in the ECO rounds and adds a trunk stage that routes the trunk nets under 99% again behind pin windows: 95.4% on the final database. Run 8 narrows the windows to 0.5 um and routes the nets left with violations again in wider ones: 95.7% of 4,866 um. Closed, with 0.7 points to spare.
-R4       3a, 3, 4, 6, 8 Run 4 met skew (77.1 ps) and insertion delay (336.2 ps) with extracted parasitics, and run 6 gives 39.8 and 287.9 ps with every clock pin under 60 ps. Every hold path passes at the fast corner (+6.3 ps in the flow, +6.4 ps in ``signoff``), with 50,319 cells after routing. The SRAM offset is stated for each corner, since it shrinks to about 0.6 at the fast corner: 80 ps slow and 50 ps fast, and the SRAM clocks lie within 13.4 ps of it (run 6). Run 8 gives 50.8 ps of skew, 307.3 ps of insertion delay, every clock pin under 47.7 ps, the SRAM clocks within 13.3 ps, and fast-corner hold +6.8 ps in ``signoff``. Closed.
-R8       3a, 3, 8       ``signoff`` power on the workload is 32.9 mW, of which 19.6 mW are macros with the stated powers added, and the static drop is 1.56% (10.9 mV) against 3%. Run 8: 33.0 mW and 1.62% (11.3 mV). Closed.
+R2       3a, 3, 8, 10   ``signoff`` timed ``shift`` at three corners. Run 3a missed hold by 16.3 ps at 27 to 32 ``scan_en`` SE pins, as ``scan_en`` is timed from the clk_ring mean into late clk_core flops. With 57 ps of skew in run 3, every shift path passes. The scan shift simulation passed on all ten chains of the final netlist. Run 8 passes shift at every corner (hold +6.8 ps at FF), and so does run 10 (hold +7.2 ps at FF). Closed.
+R3       3a, 3, 4, 6-10 The trunk-layer script on the routed database gave 83.4% (3a) and 91.9% (3) on M6 and M7 against 95%. In run 3 the stock global router left three trunk nets and a gate net wholly on M4 and M5; run 4 takes the trunk nets' guides from the alternative global router and gave 95.7% after routing and 95.5% on the final database. Run 6 double-spaces the trunk nets: 95.0% after routing, 90.9% after the ECO round routed them again. Run 7 holds every untouched net in the ECO rounds and adds a trunk stage that routes the trunk nets under 99% again behind pin windows: 95.4% on the final database. Run 8 narrows the windows to 0.5 um and routes the nets left with violations again in wider ones: 95.7% of 4,866 um. Run 10 adds the router's rule check of the trunk stage's wires, whose repair of one trunk net gives 95.74% of 4,865 um. Closed, with 0.7 points to spare.
+R4       3a,3,4,6,8,10  Run 4 met skew (77.1 ps) and insertion delay (336.2 ps) with extracted parasitics, and run 6 gives 39.8 and 287.9 ps with every clock pin under 60 ps. Every hold path passes at the fast corner (+6.3 ps in the flow, +6.4 ps in ``signoff``), with 50,319 cells after routing. The SRAM offset is stated for each corner, since it shrinks to about 0.6 at the fast corner: 80 ps slow and 50 ps fast, and the SRAM clocks lie within 13.4 ps of it (run 6). Run 8 gives 50.8 ps of skew, 307.3 ps of insertion delay, every clock pin under 47.7 ps, the SRAM clocks within 13.3 ps, and fast-corner hold +6.8 ps in ``signoff``. Run 10, with the tree stage of run 9, gives 39.1 ps of skew, 287.5 ps of insertion delay, every clock pin under 47.7 ps, the SRAM clocks within 13.5 ps, and fast-corner hold +7.2 ps in ``signoff``. Closed.
+R8       3a, 3, 8, 10   ``signoff`` power on the workload is 32.9 mW, of which 19.6 mW are macros with the stated powers added, and the static drop is 1.56% (10.9 mV) against 3%. Run 8: 33.0 mW and 1.62% (11.3 mV); run 10: 33.0 mW and 1.63% (11.4 mV). Closed.
 ======== ============== ==========================================================================================
 

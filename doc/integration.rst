@@ -3,7 +3,7 @@ Cangas-CM integration notes
 
 Cangas-CM is one engine of the compression card, a flat ASAP7 block (``cangas_cm``) with ten SRAM macros. The card carries 24 engines in a row on the return ring. Each engine abuts its neighbours, so the ring passes from one engine to the next with no card wiring, while the streams, clocks, resets and scan are wired by the card from the north edge. Port behaviour is given in the Cangas-CM interface notes and the coding arithmetic in the Cangas-CM engine specification.
 
-Every figure below names the run that gave it. Most are from run 8, the block as it now stands, and come from its final database, its last whole ``signoff`` run (``build/signoff/run8b``) and the run table in ``runs/``. A statement about run 7 names run 7. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb: every database from synthesis to the final one is byte-identical to run 8's, and both of its ``signoff`` runs (``build/signoff/cangas_cm`` and the release run ``build/signoff/release``) gave run 8's figures in every figure but the bench's simulation time (runs/release-1.0.rst). A figure of run 8 below is therefore the release's as well. Run 8 is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates.
+Every figure below names the run that gave it. Most are from run 10, the block as it now stands, and come from its final database, its whole ``signoff`` run (``build/signoff/run10``) and the run table in ``runs/``. A statement about run 7 or run 8 names that run. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb (runs/release-1.0.rst); run 10 has the same synthesis, floorplan, power grid, scan and placement, and its tree stage and later stages differ (runs/run9.rst, runs/run10.rst). Run 10 has not been rebuilt from a clean clone. It is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates.
 
 Outline
 -------
@@ -13,12 +13,12 @@ The die origin is its lower-left corner, and every coordinate below is in um fro
 ================ ================================================== ==========================
 Item             Value                                              Source
 ================ ================================================== ==========================
-Die              342.36 x 171.18 um (58,605 um2), 2:1                run 8, final database
-Core             333.72 x 166.86 um, from (4.32, 2.16) to            run 8, final database
+Die              342.36 x 171.18 um (58,605 um2), 2:1                run 10, final database
+Core             333.72 x 166.86 um, from (4.32, 2.16) to            run 10, final database
                  (338.04, 169.02)
-Macros           ten, all R0 or MY, in a south row and an            run 8, floorplan check
+Macros           ten, all R0 or MY, in a south row and an            run 10, floorplan check
                  upright history memory at the east end
-Placed cells     50,327 (6,649 um2 of cells, 14,926 um2 of macros)  run 8, ``signoff``
+Placed cells     50,282 (6,645 um2 of cells, 14,926 um2 of macros)  run 10, ``signoff``
 ================ ================================================== ==========================
 
 Pins
@@ -35,7 +35,7 @@ north       streams, clocks, resets, scan (140)   M5 and M7, clocks on M7      x
 area        VDD (15 straps), VSS (16 straps)      M9                           over the whole block
 =========== ===================================== ============================ ======================================
 
-From west to east the north edge carries the input stream (x 20.9 to 110.3), the output stream (111.4 to 158.6), ``rst_core_n``, ``clk_core``, ``clk_ring`` and ``rst_ring_n`` (165.2 to 177.2), and then ``scan_en``, ``scan_in`` and ``scan_out`` (184.1 to 224.2). The pin shapes are 0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6, 0.024 x 0.192 um on M5 and 0.032 x 0.192 um on M7 (run 8, final database).
+From west to east the north edge carries the input stream (x 20.9 to 110.3), the output stream (111.4 to 158.6), ``rst_core_n``, ``clk_core``, ``clk_ring`` and ``rst_ring_n`` (165.2 to 177.2), and then ``scan_en``, ``scan_in`` and ``scan_out`` (184.1 to 224.2). The pin shapes are 0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6, 0.024 x 0.192 um on M5 and 0.032 x 0.192 um on M7 (run 10, final database).
 
 Pin order file
 ~~~~~~~~~~~~~~
@@ -53,12 +53,12 @@ direction   ``input``, ``output`` or ``inout``
 x_um, y_um  centre of the pin shape
 =========== ================================================================================
 
-Run 8's file has 747 rows: 716 signal pins and 31 supply straps.
+Run 10's file has 747 rows: 716 signal pins and 31 supply straps.
 
 Return ring
 -----------
 
-In run 8's pin order file each ``ring_out[i]`` lies at the same y and on the same layer as ``ring_in[i]``, for all 288 bits, with ``ring_in`` on the west edge and ``ring_out`` on the east edge. Engines placed in R0 at the same y, each against the east edge of its western neighbour, therefore join every ring bit by abutment, since the two pin shapes of a bit touch on the shared edge. A mirrored engine would turn its ring edges round, so every engine of the row must stand in R0. The first engine's ``ring_in`` and the last engine's ``ring_out`` are wired by the card.
+In run 10's pin order file each ``ring_out[i]`` lies at the same y and on the same layer as ``ring_in[i]``, for all 288 bits, with ``ring_in`` on the west edge and ``ring_out`` on the east edge. Engines placed in R0 at the same y, each against the east edge of its western neighbour, therefore join every ring bit by abutment, since the two pin shapes of a bit touch on the shared edge. A mirrored engine would turn its ring edges round, so every engine of the row must stand in R0. The first engine's ``ring_in`` and the last engine's ``ring_out`` are wired by the card.
 
 ``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The latency is fixed and the engine never stalls the ring, so a row of 24 engines delays a word by 48 cycles. During a ring reset ``ring_out`` is zero from the second ``clk_ring`` edge after ``rst_ring_n`` falls until the first word that enters after release reaches the exit stage, and the engines east of it pass those zero words on. A word in flight is dropped whole, every change of ``ring_out`` follows a ``clk_ring`` edge, and a core reset does not disturb the ring (Cangas-CM interface, sections Ring and Resets).
 
@@ -67,11 +67,11 @@ The ring ports are timed at 1.0 GHz against the budgets below. Delays count from
 ================ ========== ======================== ======================= ==========================
 Port             Budget     Setup slack (SS)         Hold slack (FF)         Source
 ================ ========== ======================== ======================= ==========================
-``ring_in``      550 ps     +187.0 ps                +15.5 ps                run 8, final database
-``ring_out``     500 ps     +173.7 ps                +49.1 ps                run 8, final database
+``ring_in``      550 ps     +181.4 ps                +17.3 ps                run 10, final database
+``ring_out``     500 ps     +176.4 ps                +49.1 ps                run 10, final database
 ================ ========== ======================== ======================= ==========================
 
-The slacks were measured with OpenROAD on run 8's final database with its extracted parasitics and the functional SDC (uncertainty, derates, a BUFx4 driver and a 10 fF load at the ports). Between abutted engines the wire has no length, so these slacks bound the skew of ``clk_ring`` between neighbours. The hold side binds, and ``clk_ring`` may reach an engine at most about 73 ps after its western neighbour (15.5 + 49.1 ps plus the 8 ps hold uncertainty counted on the sending side, fast corner). The setup side allows about 441 ps the other way at the slow corner.
+The slacks were measured with OpenROAD on run 10's final database with its extracted parasitics and the functional SDC (uncertainty, derates, a BUFx4 driver and a 10 fF load at the ports). Between abutted engines the wire has no length, so these slacks bound the skew of ``clk_ring`` between neighbours. The hold side binds, and ``clk_ring`` may reach an engine at most about 74 ps after its western neighbour (17.3 + 49.1 ps plus the 8 ps hold uncertainty counted on the sending side, fast corner). The setup side allows about 438 ps the other way at the slow corner.
 
 Streams
 -------
@@ -81,27 +81,27 @@ The streams are timed at 800 MHz against the budgets below, from the mean ``clk_
 ================ ========== ======================== ======================= ==========================
 Ports            Budget     Setup slack (SS)         Hold slack (FF)         Source
 ================ ========== ======================== ======================= ==========================
-stream inputs    560 ps     +165.3 ps                +13.9 ps                run 8, final database
-stream outputs   500 ps     +418.6 ps                +43.8 ps                run 8, final database
+stream inputs    560 ps     +161.9 ps                +7.8 ps                 run 10, final database
+stream outputs   500 ps     +416.1 ps                +45.6 ps                run 10, final database
 ================ ========== ======================== ======================= ==========================
 
 Clocks
 ------
 
-Both roots are M7 pins on the north edge, ``clk_core`` at x 169.168 and ``clk_ring`` at x 173.136. The two clocks are asynchronous, and no path joins them inside the block. ``signoff`` found three crossings in run 8, all from the raw resets into their own synchronizers. The only synchronizers are the two reset synchronizers of the engine specification (section Clocks, resets and modes), and each stays on its own clock.
+Both roots are M7 pins on the north edge, ``clk_core`` at x 169.168 and ``clk_ring`` at x 173.136. The two clocks are asynchronous, and no path joins them inside the block. ``signoff`` found three crossings in run 10, all from the raw resets into their own synchronizers. The only synchronizers are the two reset synchronizers of the engine specification (section Clocks, resets and modes), and each stays on its own clock.
 
-Insertion delay is the late clock arrival at the flip-flop clock pins, with the block's derates, measured with OpenROAD on run 8's final database and the per-corner parasitics.
+Insertion delay is the late clock arrival at the flip-flop clock pins, with the block's derates, measured with OpenROAD on run 10's final database and the per-corner parasitics.
 
 ============ ======== ========== ========== ========== ==========================
 Clock        Corner   Earliest   Mean       Latest     Source
 ============ ======== ========== ========== ========== ==========================
-clk_core     SS       256.5 ps   277.7 ps   307.3 ps   run 8, final database
-clk_core     FF       162.8 ps   176.6 ps   201.4 ps   run 8, final database
-clk_ring     SS       293.6 ps   299.0 ps   341.1 ps   run 8, final database
-clk_ring     FF       179.6 ps   183.5 ps   213.2 ps   run 8, final database
+clk_core     SS       248.4 ps   270.4 ps   287.5 ps   run 10, final database
+clk_core     FF       154.7 ps   170.3 ps   184.4 ps   run 10, final database
+clk_ring     SS       293.8 ps   297.6 ps   341.3 ps   run 10, final database
+clk_ring     FF       179.7 ps   182.8 ps   213.3 ps   run 10, final database
 ============ ======== ========== ========== ========== ==========================
 
-The latest ``clk_ring`` figure is the ring reset synchronizer's flop. The 576 ring registers lie between 293.6 and 308.7 ps at SS and between 179.6 and 189.9 ps at FF. ``signoff`` gives the mean arrival at the port registers from its own sessions: 250.0 ps (SS) and 159.6 ps (FF) on ``clk_core``, 272.9 ps (SS) and 168.1 ps (FF) on ``clk_ring`` (run 8). The SRAM clock pins hang early of the ``clk_core`` flop mean by the offset of the engine specification (section Floorplan and clocking).
+The latest ``clk_ring`` figure is the ring reset synchronizer's flop. The 576 ring registers lie between 293.8 and 305.5 ps at SS and between 179.7 and 188.2 ps at FF. ``signoff`` gives the mean arrival at the port registers from its own sessions: 243.0 ps (SS) and 153.8 ps (FF) on ``clk_core``, 271.6 ps (SS) and 167.4 ps (FF) on ``clk_ring`` (run 10). The SRAM clock pins hang early of the ``clk_core`` flop mean by the offset of the engine specification (section Floorplan and clocking).
 
 The block assumes the following inside it. The card's own margins come on top.
 
@@ -150,14 +150,14 @@ Chain  Clock      Flops   Scan in        Scan out        Inverted
 9      clk_ring   288     ``scan_in[9]`` ``scan_out[9]`` no
 ====== ========== ======= ============== =============== ==========
 
-The chains are those of run 8 (5,045 flops), the same as run 7's, and the scan shift simulation passed on all ten on run 8's final netlist. The reset synchronizers are not on a chain.
+The chains are those of run 10 (5,045 flops), the same as run 7's and run 8's, and the scan shift simulation passed on all ten on run 10's final netlist. The reset synchronizers are not on a chain.
 
-Shifting runs both clocks at 10 ns (100 MHz). In the shift mode every port has 4.0 ns of input or output delay against its own clock, and ``scan_en`` has 4.0 ns maximum and 0 minimum input delay against the mean arrival of each clock, since it serves the chains of both. ``signoff`` passed the shift mode at SS, TT and FF in run 8 (setup +933.2 ps at SS, hold +6.8 ps at FF). In functional mode the block is timed with ``scan_en`` at 0, so the card must hold it low there. The SRAM enables are forced low while ``scan_en`` is high, so shifting never writes a memory.
+Shifting runs both clocks at 10 ns (100 MHz). In the shift mode every port has 4.0 ns of input or output delay against its own clock, and ``scan_en`` has 4.0 ns maximum and 0 minimum input delay against the mean arrival of each clock, since it serves the chains of both. ``signoff`` passed the shift mode at SS, TT and FF in run 10 (setup +933.2 ps at SS, hold +7.2 ps at FF). In functional mode the block is timed with ``scan_en`` at 0, so the card must hold it low there. The SRAM enables are forced low while ``scan_en`` is high, so shifting never writes a memory.
 
 Power
 -----
 
-The supply grid ends in M8 and M9 straps over the whole block, 1.6 um wide at a pitch of 21.6 um for each net. The grid script places the centre of the first strap 5.4 um from the core's lower-left corner, which gives the positions below in die coordinates (run 8, final database).
+The supply grid ends in M8 and M9 straps over the whole block, 1.6 um wide at a pitch of 21.6 um for each net. The grid script places the centre of the first strap 5.4 um from the core's lower-left corner, which gives the positions below in die coordinates (run 10, final database).
 
 ====== ===== ============ ======= ==================================== =====================
 Layer  Net   Direction    Straps  First strap                          Extent
@@ -170,13 +170,13 @@ M8     VDD   east-west    7       y 17.56 to 19.16                     x 4.752 t
 
 Each further strap of a net lies 21.6 um past the one before. The M9 straps are the block's supply pins (VDD 15 shapes, VSS 16 shapes). The M8 straps end 4.56 um or more inside the die edge and do not reach a neighbour's.
 
-``signoff`` analyses the static drop at the workload's power, at the typical corner (0.70 V), with an ideal supply at every M9 strap. The card must therefore feed every strap. The limit is 3% on each rail for the block and the card together, since their drops add. The card's share below is what run 8 leaves, rounded down.
+``signoff`` analyses the static drop at the workload's power, at the typical corner (0.70 V), with an ideal supply at every M9 strap. The card must therefore feed every strap. The limit is 3% on each rail for the block and the card together, since their drops add. The card's share below is what run 10 leaves, rounded down.
 
 ====== ====================== ========================== ==========================
 Rail   Block's drop           Left for the card's grid   Source
 ====== ====================== ========================== ==========================
-VDD    1.62% (11.3 mV)        1.38% (9.6 mV)             run 8, ``signoff``
-VSS    1.27% (8.9 mV)         1.72% (12.0 mV)            run 8, ``signoff``
+VDD    1.63% (11.4 mV)        1.37% (9.6 mV)             run 10, ``signoff``
+VSS    1.27% (8.9 mV)         1.72% (12.0 mV)            run 10, ``signoff``
 ====== ====================== ========================== ==========================
 
 The power at the workload is an estimate, since the SRAM part rests on the stated macro figures (2.5 mW for each 256x256 table, 2 mW for the history, 1 mW for each other macro) added to the fakeram Liberty power. The drop figures rest on it as well. The workload is the bench's sustained run, in functional mode at the typical corner, and glitch power is left out.
@@ -184,18 +184,18 @@ The power at the workload is an estimate, since the SRAM part rests on the state
 ========================= ============ ==========================
 Part                      Power        Source
 ========================= ============ ==========================
-Whole block               32.98 mW     run 8, ``signoff``
-Macros (estimate)         19.59 mW     run 8, ``signoff``
-Combinational logic       5.46 mW      run 8, ``signoff``
-Sequential cells          4.86 mW      run 8, ``signoff``
-Clock tree                3.07 mW      run 8, ``signoff``
-Leakage, within the above 1.38 mW      run 8, ``signoff``
+Whole block               32.96 mW     run 10, ``signoff``
+Macros (estimate)         19.59 mW     run 10, ``signoff``
+Combinational logic       5.45 mW      run 10, ``signoff``
+Sequential cells          4.86 mW      run 10, ``signoff``
+Clock tree                3.06 mW      run 10, ``signoff``
+Leakage, within the above 1.38 mW      run 10, ``signoff``
 ========================= ============ ==========================
 
 Routing over the block
 ----------------------
 
-The card may route nothing over the block. M1 to M7 carry the block's signals and clock trunks, and M8 and M9 its supply grid. The abstract obstructs M1 to M9 over the whole die except a strip 0.3 um high along the south edge, where the block has no shape. The card connects only to the pins listed above.
+The card may route nothing over the block. M1 to M7 carry the block's signals and clock trunks, and M8 and M9 its supply grid. The abstract obstructs M1 to M9 over the whole die except a strip 0.256 um high along the south edge (run 10's abstract; run 8's left 0.301 um), where the block has no shape. The card connects only to the pins listed above.
 
 Views
 -----
@@ -217,7 +217,7 @@ File                                     Make target      Written under
 ``views/cangas_cm.sdc``                  ``make views``   functional mode, with the input drivers
 ======================================== ================ ======================================================================
 
-The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF and SDC are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/`` are now run 8's, byte for byte those that ``make views`` wrote from its final database.
+The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF and SDC are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/`` are now run 10's, byte for byte those that ``make views`` wrote from its final database.
 
 Each timing model is written in a session of its own corner, in functional mode, with propagated clocks, source latency 0 and the extracted parasitics. The models leave out the following:
 
@@ -225,21 +225,21 @@ Each timing model is written in a session of its own corner, in functional mode,
 - the shift mode, so ``scan_en`` has no arc
 - power, and any limit on output load or transition
 
-Every arc runs between a port and a register, and no path from an input or to an output passes an SRAM (checked on run 8's final database at both corners), so the models do not rest on the typical-only SRAM views. The block's internal paths through the SRAMs do, and their slacks are estimates. Each model carries minimum and maximum clock-tree arcs on ``clk_core`` and ``clk_ring``, and the reset pins carry a setup arc only. VDD and VSS appear in the models as plain inputs of no capacitance, while the abstract gives them as power and ground pins. The abstract marks the clock pins as signal pins, and the models mark them as clocks.
+Every arc runs between a port and a register, and no path from an input or to an output passes an SRAM (checked on run 10's final database at both corners), so the models do not rest on the typical-only SRAM views. The block's internal paths through the SRAMs do, and their slacks are estimates. Each model carries minimum and maximum clock-tree arcs on ``clk_core`` and ``clk_ring``, and the reset pins carry a setup arc only. VDD and VSS appear in the models as plain inputs of no capacitance, while the abstract gives them as power and ground pins. The abstract marks the clock pins as signal pins, and the models mark them as clocks.
 
-The clock-layer report lists every trunk net of both clocks, from the roots to the inputs of the last buffer level, with its wire on each layer. Run 8 has 95.7% of 4,866 um of trunk wire on M6 and M7, against 95%.
+The clock-layer report lists every trunk net of both clocks, from the roots to the inputs of the last buffer level, with its wire on each layer. Run 10 has 95.7% of 4,865 um of trunk wire on M6 and M7, against 95%.
 
 What the checks cover
 ---------------------
 
-Run 8's last whole ``signoff`` run (``build/signoff/run8b``) ended ``SIGNOFF OPEN``: it passed 29 checks, left the outline goal open and found four checks not applicable. Its rebuilt check found the committed views equal to the ones that ``make views`` wrote from the final database. The block is not signed off while the outline rows below are open.
+Run 10's whole ``signoff`` run (``build/signoff/run10``) ended ``SIGNOFF OPEN``: it passed 29 checks, left the outline goal open and found four checks not applicable. Its rebuilt check found the committed views equal to the ones that ``make views`` wrote from the final database. The block is not signed off while the outline rows below are open.
 
 The run's own notes, and the run record, bound what it judged:
 
-- DRC runs the flow's KLayout deck on 126 of the die's 630 windows of 10 um in each run. On run 8 the whole run's draw and eleven more (seeds 1 to 11) took 328 distinct windows and found nothing beyond the stock rules, and 302 windows were not checked. On run 7 four draws took 232 distinct windows. Markers of the 17 rules that stock blocks break too (34,484 in run 8) are not judged. The SRAMs are black boxes taken as their LEF pins.
+- DRC runs the flow's KLayout deck on 126 of the die's 630 windows of 10 um in each run. On run 10 the whole run's draw found nothing beyond the stock rules. On run 8 the whole run's draw and eleven more (seeds 1 to 11) took 328 distinct windows and found nothing beyond the stock rules, and 302 windows were not checked; on run 7 four draws took 232 distinct windows. Markers of the 17 rules that stock blocks break too (34,597 in run 10's draw) are not judged. The SRAMs are black boxes taken as their LEF pins.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
-- The router's own rule check reports markers on the detailed routing that ``signoff`` does not count. On run 7 it gave 628, and 494 of them lie at least 1 um inside a drawn window, where the deck found nothing beyond the stock rules (run 7 record). On run 8 it gave 687, the same on the routing stage's database as on the final one, and none of them names a net that the ECO rounds routed. 616 lie at least 1 um inside a window drawn on run 8, and at 553 of those the deck has no marker within 50 nm (run 8 record).
+- The router's own rule check reports markers on the detailed routing that ``signoff`` does not count. On run 7 it gave 628, and 494 of them lie at least 1 um inside a drawn window, where the deck found nothing beyond the stock rules (run 7 record). On run 8 it gave 687, the same on the routing stage's database as on the final one, and none of them names a net that the ECO rounds routed. 616 lie at least 1 um inside a window drawn on run 8, and at 553 of those the deck has no marker within 50 nm (run 8 record). On run 9 one marker named a trunk net, and ``signoff``'s routing and DRC checks failed on it (runs/run9.rst); since run 10 the trunk stage repairs such markers too. Run 10 gives 674 markers on the final database, none naming a net that the trunk stage or the ECO rounds routed.
 - Timing ran at SS, TT and FF in both modes with ``signoff``'s own extraction. Paths through the SRAMs are estimates.
 - Equivalence was proved with ``scan_en`` at 0 only, and the crossing check judges structure only.
 - Power and IR drop are estimates, as stated in Power.
@@ -247,13 +247,13 @@ The run's own notes, and the run record, bound what it judged:
 Open items
 ----------
 
-``signoff/pending`` lists two misses, both with one cause. In run 8's ``signoff`` run the die area is the open goal, and the floorplan check reports the starting utilization as pending. The history memory has no pin access when turned R90, and upright its 166.6 um length sets the height of the 2:1 core (Cangas-CM engine specification, section Floorplan and clocking).
+``signoff/pending`` lists two misses, both with one cause. In run 10's ``signoff`` run the die area is the open goal, and the floorplan check reports the starting utilization as pending. The history memory has no pin access when turned R90, and upright its 166.6 um length sets the height of the 2:1 core (Cangas-CM engine specification, section Floorplan and clocking).
 
 ================================ ====================== ========== ==========================
 Row                              Figure                 Target     Source
 ================================ ====================== ========== ==========================
-starting utilization             37.3%                  52%        run 8, floorplan check
-die area                         58,605 um2             42,500 um2 run 8, ``signoff``
+starting utilization             37.3%                  52%        run 10, floorplan check
+die area                         58,605 um2             42,500 um2 run 10, ``signoff``
 ================================ ====================== ========== ==========================
 
-With these rows open, ``signoff`` ends in ``SIGNOFF OPEN``, and the release run of release 1.0 ended in ``SIGNOFF FAIL`` on the die area goal alone (runs/release-1.0.rst).
+With these rows open, ``signoff`` ends in ``SIGNOFF OPEN``, and the release run of release 1.0 (run 8) ended in ``SIGNOFF FAIL`` on the die area goal alone (runs/release-1.0.rst).

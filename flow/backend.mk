@@ -50,10 +50,19 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/6_route.log 2>&1
 
-# Trunk nets under the aim are routed again alone, with every other net held.
-$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_route.odb flow/trunk.tcl flow/trunk_repair.tcl flow/drc_repair.tcl flow/hold.tcl $(BACKEND_COMMON)
+# Trunk nets under the aim are routed again alone, with every other net held. The first pass
+# is a target of its own, so that a change in the later passes restarts from it.
+$(FLOW_DIR)/6_trunk_pass1.odb: $(FLOW_DIR)/6_route.odb flow/trunk.tcl flow/hold.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/trunk.tcl > $(LOG_DIR)/6_trunk.log 2>&1
+
+# The later passes route the nets that the router's report names again, and the rule check
+# then repairs each net that a marker names among the nets routed since the routing stage:
+# the router does not judge corner spacing against held nets (run 9: one M2 marker between a
+# trunk net and a held net, which signoff's routing and DRC checks found).
+$(FLOW_DIR)/6_trunk.odb: $(FLOW_DIR)/6_trunk_pass1.odb $(FLOW_DIR)/6_route.odb flow/trunk_repair.tcl flow/eco_drc.tcl \
+  flow/drc_markers.tcl flow/drc_repair.tcl flow/hold.tcl $(BACKEND_COMMON)
 	$(OPENROAD) flow/trunk_repair.tcl > $(LOG_DIR)/6_trunk_repair.log 2>&1
+	DRC_IN=6_trunk_routed DRC_OUT=6_trunk DRC_REFERENCE=6_route $(OPENROAD) flow/eco_drc.tcl > $(LOG_DIR)/6_trunk_check.log 2>&1
 
 # Two ECO rounds: the second reads the first's extraction, since a round judges its edits on
 # the parasitics that it read, and the nets that it routes again come out otherwise.

@@ -53,28 +53,5 @@ foreach window $::env(TRUNK_REPAIR_WINDOWS_UM) {
 if {$count} {
   error "$count router markers left after the trunk passes"
 }
-file copy -force $current $flow_dir/6_trunk.odb
-file mtime $flow_dir/6_trunk.odb [clock seconds]
-
-# TRUNK SHARE AND FIGURES
-read_design $flow_dir/6_trunk.odb
-read_constraints
-set_wire_parasitics
-set block [ord::get_db_block]
-set total 0
-set trunk 0
-foreach name [trunk_nets] {
-  lassign [trunk_layer_share [$block findNet $name]] length on_trunk
-  set total [expr {$total + $length}]
-  set trunk [expr {$trunk + $on_trunk}]
-}
-puts [format "trunk wire after: %.1f um, %.2f%% on %s" \
-  [expr {double($total) / [$block getDbUnitsPerMicron]}] [expr {100.0 * $trunk / $total}] \
-  [join $grade_trunk_layers /]]
-
-check_placement -verbose
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-read_extracted_parasitics $flow_dir/6_trunk.spef
-stage_figures 6_trunk
+file copy -force $current $flow_dir/6_trunk_routed.odb
+file mtime $flow_dir/6_trunk_routed.odb [clock seconds]
