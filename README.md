@@ -30,7 +30,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 | Hold slack, every mode and corner | 0 | +7.2 ps (FF); every mode and corner passes | `signoff`, run 10 |
 | Slew, capacitance, fanout | Liberty, 120 ps | pass; no pin over 120 ps, worst 106.5 ps at a data pin (SS) | `signoff`, run 10 |
 | Router violations, opens, shorts | 0 | 0, 0, 0 | `signoff`, run 10 |
-| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes in the whole run's draw (126 windows); on run 8 twelve draws, 328 distinct windows of 630 (runs/run8.rst) | `signoff`, run 10 |
+| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes in the whole run's draw and five more (seeds 1 to 5), 262 distinct windows of 630 (runs/run10.rst); on run 8 twelve draws took 328 (runs/run8.rst) | `signoff`, run 10 |
 | LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, run 10 |
 | Static IR drop | 3% | 1.63% (11.4 mV) | `signoff`, run 10 |
 | Power on the workload | | 33.0 mW, of which 19.6 mW macros and 3.1 mW clock | `signoff`, run 10 |
@@ -116,7 +116,7 @@ The project needs OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 - Run 8 against run 7, and runs 9 and 10: run 8's tree stage lined each remote clock feed up with its repeater by moving the feed, which spread thirteen feeds 55 um along one column and lengthened two upper tree nets; the 697 flops of one branch arrived 19 ps later, and setup fell from +84.4 to +62.9 ps, skew rose from 40.1 to 50.8 ps and insertion delay from 286.8 to 307.3 ps (runs/run8.rst). Run 9's tree stage (commit a530600) moves the repeater to the feed's height instead, within 15 um of its loads, and then tries each remote feed that misses its aim by more than 15 ps on its net and the nets above and below at five sizes (runs/run9.rst). Run 10, which has that tree, gives setup +80.4 ps, skew 39.1 ps, insertion delay 287.5 ps, worst clock pin 47.7 ps and the SRAM clocks within 13.5 ps, and its ECO touched no clock net (runs/run10.rst); setup stays 4.0 ps under run 7's and insertion 0.7 ps over it (flow's final figures for run 7), and the tree stage takes about 57 min against 15.
 - Run 9 failed `signoff`'s routing and DRC checks on one M2 corner-to-corner spacing at (127.39, 165.61) um between the data net `_20516_` and the access of the trunk net `clknet_4_5_0_clk_core`, which the trunk stage routed with the other nets held; the router does not judge corner spacing against held shapes (runs/run9.rst). Since run 10 the trunk stage ends with the router's rule check of its wires (the step that the ECO rounds already had): markers that name a net routed since the routing stage get both nets routed again, up to four passes. On run 10 it repaired that marker in two passes (the first repair put a new M3 corner beside `_20560_`), and `signoff`'s routing and DRC checks pass. The rerouted trunk net lost its pin windows, so the trunk share fell from 95.76% to 95.74%.
 - Trunk wire: 95.7% on M6 and M7 against 95% (0.7 points of margin, runs 8 to 10). The trunk stage routes the trunk nets under 99% again behind pin windows of 0.5 um for nine router iterations, and the nets that the router still names in windows of 1 um and then 2 um. What stays off M6 and M7 is mostly the via stacks' jogs at the pins of the trunk nets; the 0.5 um windows alone left violations that no further iteration cleared. Run 9 gives 95.76% of 4,865.5 um: of the 206 um off M6 and M7, 200 um lie within 0.6 um of a pin. Run 10 gives 95.74% of 4,865.2 um. The point of margin aimed at needs 11.6 um less, which only fewer trunk pins (fewer, stronger last-level buffers) could give; that was not tried.
-- The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the trunk stage's wires and the ECO's wires get the router's rule check and up to four repair passes (end of the trunk stage, and stage `7_drc`). On run 10 that check reports 674 markers over the whole final layout, none on a net that the trunk stage or the ECO routed (run 8: 687, run 7: 628, which came with the stock detailed routing). `signoff`'s DRC judges a sample of the die's windows, 126 of 630 a draw; the draws on run 8 are listed in runs/run8.rst.
+- The router does not judge corner spacing between a wire that it routes and a held net's shapes, so the trunk stage's wires and the ECO's wires get the router's rule check and up to four repair passes (end of the trunk stage, and stage `7_drc`). On run 10 that check reports 674 markers over the whole final layout, none on a net that the trunk stage or the ECO routed (run 8: 687, run 7: 628, which came with the stock detailed routing). `signoff`'s DRC judges a sample of the die's windows, 126 of 630 a draw; the draws on run 10 are listed in runs/run10.rst and those on run 8 in runs/run8.rst.
 - The SRAM offset is stated for each corner, 80 ps at the slow corner and 50 ps at the fast corner, since it is the delay of tree levels and shrinks with the cell delays. With one figure for both corners the window could not be met (run 3: 44.4 to 92.1 ps early against 70 ps).
 - The mutant that survived run 7's first whole run, bit 6 of the uncorrectable-error count stuck at 0, needs 64 uncorrectable reads in one block, and the documented injection gives at most three. The bench's test `history_fault` runs the history macro's model as a faulty macro that reads every word with data bits 0 and 1 flipped (the reference model does the same), so that its two blocks count 519 and 242 uncorrectable reads; the mutant is caught there. The bench's `frozen` case (mixer rate 0) catches the lane-5 Booth-digit mutant, and the context-table model's check of read and write-back pairs catches a table chip enable stuck high.
 - The match model's position-table index is bits 15:10 of the order-4 hash. The low half of a product depends only on the low half of its factors, so the index follows the two newest bytes and the seed's low half: the match lookup is order 2 in effect. It is exact against the model but weaker than an order-4 index.
