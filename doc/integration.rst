@@ -236,7 +236,7 @@ Run 10's whole ``signoff`` run (``build/signoff/run10``) ended ``SIGNOFF OPEN``:
 
 The run's own notes, and the run record, bound what it judged:
 
-- DRC runs the flow's KLayout deck on 126 of the die's 630 windows of 10 um in each run. On run 10 the whole run's draw and five more (seeds 1 to 5) took 262 distinct windows and found nothing beyond the stock rules, and 368 windows were not checked. On run 8 the whole run's draw and eleven more (seeds 1 to 11) took 328 distinct windows and found nothing beyond the stock rules, and 302 windows were not checked; on run 7 four draws took 232 distinct windows. Markers of the 17 rules that stock blocks break too (34,597 in run 10's draw) are not judged. The SRAMs are black boxes taken as their LEF pins.
+- DRC runs the flow's KLayout deck on 126 of the die's 630 windows of 10 um in each run. On run 10 the whole run's draw and eight more (seeds 1 to 8) took 304 distinct windows and found nothing beyond the stock rules, and 326 windows were not checked. On run 8 the whole run's draw and eleven more (seeds 1 to 11) took 328 distinct windows and found nothing beyond the stock rules, and 302 windows were not checked; on run 7 four draws took 232 distinct windows. Markers of the 17 rules that stock blocks break too (34,597 in run 10's draw) are not judged. The SRAMs are black boxes taken as their LEF pins.
 - The kit has no antenna rules, so no antenna check was made.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted.
 - The router's own rule check reports markers on the detailed routing that ``signoff`` does not count. On run 7 it gave 628, and 494 of them lie at least 1 um inside a drawn window, where the deck found nothing beyond the stock rules (run 7 record). On run 8 it gave 687, the same on the routing stage's database as on the final one, and none of them names a net that the ECO rounds routed. 616 lie at least 1 um inside a window drawn on run 8, and at 553 of those the deck has no marker within 50 nm (run 8 record). On run 9 one marker named a trunk net, and ``signoff``'s routing and DRC checks failed on it (runs/run9.rst); since run 10 the trunk stage repairs such markers too. Run 10 gives 674 markers on the final database, none naming a net that the trunk stage or the ECO rounds routed.

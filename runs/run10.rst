@@ -54,7 +54,7 @@ Every check passed but the outline goal, which stays open for the cause in ``sig
 DRC draws
 ---------
 
-``signoff run signoff/cangas_cm.toml --only drc --seed N -j 4`` (``-j 3`` for seed 3) on run 10's final database, each with its own ``--out`` (``build/signoff/run10_drcN``), seeds 1 to 3 beside a CI trial and seeds 4 and 5 side by side:
+``signoff run signoff/cangas_cm.toml --only drc --seed N -j 4`` (``-j 3`` for seeds 3 and 6 to 8) on run 10's final database, each with its own ``--out`` (``build/signoff/run10_drcN``), seeds 1 to 3 beside a CI trial, seeds 4 and 5 side by side, and seeds 6 to 8 side by side beside another CI trial:
 
 ======== ============ ========================================= ===========
 Draw     Time         Markers (stock rules)                     Verdict
@@ -65,9 +65,12 @@ seed 2   2,524 s      34,141 (18)                               pass
 seed 3   3,078 s      33,810 (18)                               pass
 seed 4   2,456 s      33,140 (18)                               pass
 seed 5   2,395 s      33,148 (18)                               pass
+seed 6   3,294 s      34,699 (18)                               pass
+seed 7   3,167 s      33,165 (18)                               pass
+seed 8   3,175 s      33,135 (18)                               pass
 ======== ============ ========================================= ===========
 
-The six draws took 262 distinct windows of the die's 630 (``runs/marker_sites.py``; the whole run's draw and seeds 1 and 2 took 210, seed 3 brought that to 231) and found no marker beyond the stock rules; 368 windows were not drawn on run 10. Of the router's 674 markers on the final database, 566 lie at least 1 um inside a drawn window, and at 533 of those the deck has no marker within 50 nm; at the other 33 it has only markers of stock rules (V5.M6.AUX.2 at 25, M1.S.2 at 4, M4.S.5 at 4). Run 8's twelve draws (328 windows) are in runs/run8.rst; seeds 6 to 11 were not drawn on run 10.
+The nine draws took 304 distinct windows of the die's 630 (``runs/marker_sites.py``; the whole run's draw and seeds 1 and 2 took 210, seed 3 brought that to 231, seeds 4 and 5 to 262, and seeds 6 to 8 added 42) and found no marker beyond the stock rules; 326 windows were not drawn on run 10. Of the router's 674 markers on the final database, 568 lie at least 1 um inside a drawn window, and at 535 of those the deck has no marker within 50 nm; at the other 33 it has only markers of stock rules (V5.M6.AUX.2 at 25, M1.S.2 at 4, M4.S.5 at 4). Run 8's twelve draws (328 windows) are in runs/run8.rst; seeds 9 to 11 were not drawn on run 10.
 
 =================================== ====================== ====================== ======================
 Figure                              run 8                  run 9                  run 10

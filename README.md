@@ -30,7 +30,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 | Hold slack, every mode and corner | 0 | +7.2 ps (FF); every mode and corner passes | `signoff`, run 10 |
 | Slew, capacitance, fanout | Liberty, 120 ps | pass; no pin over 120 ps, worst 106.5 ps at a data pin (SS) | `signoff`, run 10 |
 | Router violations, opens, shorts | 0 | 0, 0, 0 | `signoff`, run 10 |
-| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes in the whole run's draw and five more (seeds 1 to 5), 262 distinct windows of 630 (runs/run10.rst); on run 8 twelve draws took 328 (runs/run8.rst) | `signoff`, run 10 |
+| DRC | no class beyond a stock block's | pass, no marker beyond the stock classes in the whole run's draw and eight more (seeds 1 to 8), 304 distinct windows of 630 (runs/run10.rst); on run 8 twelve draws took 328 (runs/run8.rst) | `signoff`, run 10 |
 | LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, run 10 |
 | Static IR drop | 3% | 1.63% (11.4 mV) | `signoff`, run 10 |
 | Power on the workload | | 33.0 mW, of which 19.6 mW macros and 3.1 mW clock | `signoff`, run 10 |
