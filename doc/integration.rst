@@ -67,11 +67,11 @@ The ring ports are timed at 1.0 GHz against the budgets below. Delays count from
 ================ ========== ======================== ======================= ==========================
 Port             Budget     Setup slack (SS)         Hold slack (FF)         Source
 ================ ========== ======================== ======================= ==========================
-``ring_in``      550 ps     +181.4 ps                +17.3 ps                run 10, final database
-``ring_out``     500 ps     +176.4 ps                +49.1 ps                run 10, final database
+``ring_in``      550 ps     +181.4 ps                +17.3 ps                run 10, port timing report
+``ring_out``     500 ps     +176.4 ps                +49.1 ps                run 10, port timing report
 ================ ========== ======================== ======================= ==========================
 
-The slacks were measured with OpenROAD on run 10's final database with its extracted parasitics and the functional SDC (uncertainty, derates, a BUFx4 driver and a 10 fF load at the ports). Between abutted engines the wire has no length, so these slacks bound the skew of ``clk_ring`` between neighbours. The hold side binds, and ``clk_ring`` may reach an engine at most about 74 ps after its western neighbour (17.3 + 49.1 ps plus the 8 ps hold uncertainty counted on the sending side, fast corner). The setup side allows about 438 ps the other way at the slow corner.
+These slacks, those of the streams and the insertion delays under Clocks come from the port timing report (``cangas_cm_port_timing.rpt``), which ``make views`` writes with ``scripts/port_timing.tcl`` from the final database, here run 10's. Each corner is timed in a session of its own with the extracted parasitics and the functional SDC (uncertainty, derates, a BUFx4 driver and a 10 fF load at the ports). Between abutted engines the wire has no length, so these slacks bound the skew of ``clk_ring`` between neighbours. The hold side binds, and ``clk_ring`` may reach an engine at most about 74 ps after its western neighbour (17.3 + 49.1 ps plus the 8 ps hold uncertainty counted on the sending side, fast corner). The setup side allows about 438 ps the other way at the slow corner.
 
 Streams
 -------
@@ -81,8 +81,8 @@ The streams are timed at 800 MHz against the budgets below, from the mean ``clk_
 ================ ========== ======================== ======================= ==========================
 Ports            Budget     Setup slack (SS)         Hold slack (FF)         Source
 ================ ========== ======================== ======================= ==========================
-stream inputs    560 ps     +161.9 ps                +7.8 ps                 run 10, final database
-stream outputs   500 ps     +416.1 ps                +45.6 ps                run 10, final database
+stream inputs    560 ps     +161.9 ps                +7.8 ps                 run 10, port timing report
+stream outputs   500 ps     +416.1 ps                +45.6 ps                run 10, port timing report
 ================ ========== ======================== ======================= ==========================
 
 Clocks
@@ -90,15 +90,15 @@ Clocks
 
 Both roots are M7 pins on the north edge, ``clk_core`` at x 169.168 and ``clk_ring`` at x 173.136. The two clocks are asynchronous, and no path joins them inside the block. ``signoff`` found three crossings in run 10, all from the raw resets into their own synchronizers. The only synchronizers are the two reset synchronizers of the engine specification (section Clocks, resets and modes), and each stays on its own clock.
 
-Insertion delay is the late clock arrival at the flip-flop clock pins, with the block's derates, measured with OpenROAD on run 10's final database and the per-corner parasitics.
+Insertion delay is the late clock arrival at the flip-flop clock pins, with the block's derates and the per-corner parasitics (run 10's port timing report). The SRAM clock pins are left out, since they are scheduled early.
 
 ============ ======== ========== ========== ========== ==========================
 Clock        Corner   Earliest   Mean       Latest     Source
 ============ ======== ========== ========== ========== ==========================
-clk_core     SS       248.4 ps   270.4 ps   287.5 ps   run 10, final database
-clk_core     FF       154.7 ps   170.3 ps   184.4 ps   run 10, final database
-clk_ring     SS       293.8 ps   297.6 ps   341.3 ps   run 10, final database
-clk_ring     FF       179.7 ps   182.8 ps   213.3 ps   run 10, final database
+clk_core     SS       248.4 ps   270.4 ps   287.5 ps   run 10, port timing report
+clk_core     FF       154.7 ps   170.3 ps   184.4 ps   run 10, port timing report
+clk_ring     SS       293.8 ps   297.6 ps   341.3 ps   run 10, port timing report
+clk_ring     FF       179.7 ps   182.8 ps   213.3 ps   run 10, port timing report
 ============ ======== ========== ========== ========== ==========================
 
 The latest ``clk_ring`` figure is the ring reset synchronizer's flop. The 576 ring registers lie between 293.8 and 305.5 ps at SS and between 179.7 and 188.2 ps at FF. ``signoff`` gives the mean arrival at the port registers from its own sessions: 243.0 ps (SS) and 153.8 ps (FF) on ``clk_core``, 271.6 ps (SS) and 167.4 ps (FF) on ``clk_ring`` (run 10). The SRAM clock pins hang early of the ``clk_core`` flop mean by the offset of the engine specification (section Floorplan and clocking).
@@ -195,7 +195,9 @@ Leakage, within the above 1.38 mW      run 10, ``signoff``
 Routing over the block
 ----------------------
 
-The card may route nothing over the block. M1 to M7 carry the block's signals and clock trunks, and M8 and M9 its supply grid. The abstract obstructs M1 to M9 over the whole die except a strip 0.256 um high along the south edge (run 10's abstract; run 8's left 0.301 um), where the block has no shape. The card connects only to the pins listed above.
+The card may route nothing over the block. M1 to M7 carry the block's signals and clock trunks, and M8 and M9 its supply grid. The abstract obstructs M1 to M9 and the four threshold implant layers (LVTN, LVTP, SLVTN, SLVTP) over the block's bounding box, since ``write_abstract_lef -bloat_occupied_layers`` gives every occupied layer one rectangle of that box. The pins put the box at the die edge on the west, east and north sides. The south edge has no pins, so the box starts there at the lowest shape of the block, 0.256 um above the die edge in run 10 (0.301 um in run 8). The card connects only to the pins listed above.
+
+That lowest shape is a signal wire. The rows start at the core edge, 2.16 um above the die edge, and the supply grid at 2.137 um, but the detailed router also uses the margin below the core. In run 10 it routes parts of 132 signal nets there, on M2 to M5. The lowest is the M3 enclosure of a VIA23 on ``net19327`` at (142.533, 0.270) um, 0.014 um below the via centre. In run 8 the lowest VIA23 lies at y 0.315 um (``net12358``). The GDS has the same shapes, M3 from 0.256 um and M2 from 0.261 um. The obstruction therefore covers every shape of the block. The empty strip below it still lies inside the outline, which the card keeps clear.
 
 Views
 -----
@@ -215,9 +217,10 @@ File                                     Make target      Written under
 ``final/cangas_cm_slow.spef``            ``make final``   extraction of the final database
 ``final/cangas_cm_fast.spef``            ``make final``   a copy of the slow SPEF, since the kit has one set of rules
 ``views/cangas_cm.sdc``                  ``make views``   functional mode, with the input drivers
+``views/cangas_cm_port_timing.rpt``      ``make views``   final database and extraction, functional mode, one session a corner
 ======================================== ================ ======================================================================
 
-The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF and SDC are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/`` are now run 10's, byte for byte those that ``make views`` wrote from its final database.
+The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF, SDC and port timing report are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/`` are now run 10's, byte for byte those that ``make views`` wrote from its final database.
 
 Each timing model is written in a session of its own corner, in functional mode, with propagated clocks, source latency 0 and the extracted parasitics. The models leave out the following:
 
@@ -225,7 +228,7 @@ Each timing model is written in a session of its own corner, in functional mode,
 - the shift mode, so ``scan_en`` has no arc
 - power, and any limit on output load or transition
 
-Every arc runs between a port and a register, and no path from an input or to an output passes an SRAM (checked on run 10's final database at both corners), so the models do not rest on the typical-only SRAM views. The block's internal paths through the SRAMs do, and their slacks are estimates. Each model carries minimum and maximum clock-tree arcs on ``clk_core`` and ``clk_ring``, and the reset pins carry a setup arc only. VDD and VSS appear in the models as plain inputs of no capacitance, while the abstract gives them as power and ground pins. The abstract marks the clock pins as signal pins, and the models mark them as clocks.
+Every arc runs between a port and a register, and no path from an input or to an output reaches or passes an SRAM pin (run 10's port timing report, both corners), so the models do not rest on the typical-only SRAM views. The block's internal paths through the SRAMs do, and their slacks are estimates. Each model carries minimum and maximum clock-tree arcs on ``clk_core`` and ``clk_ring``, and the reset pins carry a setup arc only. VDD and VSS appear in the models as plain inputs of no capacitance, while the abstract gives them as power and ground pins. The abstract marks the clock pins as signal pins, and the models mark them as clocks.
 
 The clock-layer report lists every trunk net of both clocks, from the roots to the inputs of the last buffer level, with its wire on each layer. Run 10 has 95.7% of 4,865 um of trunk wire on M6 and M7, against 95%.
 

@@ -102,6 +102,18 @@ $(FLOW_DIR)/views/cangas_cm_clock_layers.rpt: $(FLOW_DIR)/final/cangas_cm.odb sc
 	openroad -python -exit -no_splash scripts/check_trunk_layers.py $< --report $@ || true
 	test -s $@
 
+# The port slacks and clock insertion delays of the integration notes. The report is not a
+# hand-off view and is not committed. Both sessions write to a scratch file, so a failed corner
+# leaves no report behind.
+views: $(FLOW_DIR)/views/cangas_cm_port_timing.rpt
+
+$(FLOW_DIR)/views/cangas_cm_port_timing.rpt: $(FLOW_DIR)/final/cangas_cm.odb scripts/port_timing.tcl $(BACKEND_COMMON)
+	@mkdir -p $(FLOW_DIR)/views $(LOG_DIR)
+	rm -f $@ $@.part
+	PORT_CORNER=slow PORT_REPORT=$@.part $(OPENROAD) scripts/port_timing.tcl > $(LOG_DIR)/9_port_timing_slow.log 2>&1
+	PORT_CORNER=fast PORT_REPORT=$@.part $(OPENROAD) scripts/port_timing.tcl > $(LOG_DIR)/9_port_timing_fast.log 2>&1
+	mv $@.part $@
+
 # COMMITTED VIEWS
 # views/ keeps the text views that the card takes as they are. copy-views refreshes them from a
 # build, and signoff's rebuilt check then holds them to what make views writes on every later build.
