@@ -51,6 +51,8 @@ Output stream
 
 After a core reset the next beat sent is the first beat of a new data packet. A packet cut short by the reset is never completed.
 
+From release 1.1, beat 0 of every status packet carries ``block_seq`` in bits 31:16, the count of status packets sent in full since the core reset (Cangas-CM engine specification, section Output packets).
+
 Ring
 ----
 
@@ -62,7 +64,7 @@ Resets
 ============ ============ ==================================================================
 Reset        Minimum      Seen at the ports
 ============ ============ ==================================================================
-rst_core_n   4 clk_core   ``s_axis_tready`` and ``m_axis_tvalid`` fall as it falls, and stay low for at least two ``clk_core`` edges after it rises and then until the memories are cleared (256 cycles). The configuration returns to its reset values. The ring is not disturbed.
+rst_core_n   4 clk_core   ``s_axis_tready`` and ``m_axis_tvalid`` fall as it falls, and stay low for at least two ``clk_core`` edges after it rises and then until the memories are cleared (256 cycles). The configuration returns to its reset values and ``block_seq`` to 0. The ring is not disturbed.
 rst_ring_n   4 clk_ring   ``ring_out`` is zero from the second ``clk_ring`` edge after it falls until the first word after release reaches the exit stage. The streams are not disturbed.
 ============ ============ ==================================================================
 
@@ -81,6 +83,9 @@ configuration packet behind a block          Its header waits with ``tready`` lo
 two data packets then a configuration        The second header waits for the first block's status, the configuration header for the second's. Each block codes with the settings in force when its header was taken.
 core reset during an input beat              The beat is not taken (``tready`` falls with the reset). The block in flight is abandoned and the next beat taken is a header.
 core reset during an output beat             The beat is withdrawn (``tvalid`` falls with the reset). The next beat sent starts a new data packet.
+core reset during beat 3 of a status packet  The beat is withdrawn (``tvalid`` falls with the reset) and the packet is not counted in ``block_seq``. The reset clears the count, so the first block after it reports 0.
+back-pressure on beat 3 of a status packet   The packet counts only when its fourth beat is taken, and ``block_seq`` steps in the next cycle. The next block's header waits for that beat in any case, so its status carries the stepped count.
+configuration packet between blocks          It gives no status packet and leaves ``block_seq`` as it is. A packet of unknown type does the same.
 output back-pressure and a bit in flight     A bit in flight always completes. The next bit waits until the output buffer has room.
 ``tlast`` and the configured length          The block ends at whichever comes first. Extra bytes are dropped to ``tlast`` (``overlong``), and an early ``tlast`` ends the block (``short``). Both are in beat 0 of the status.
 history read of the word being gathered      Lanes already filled in this pass come from the gathering register, the others from the memory (previous pass).

@@ -10,7 +10,7 @@ We keep one class per unit, named after the RTL unit that it stands for:
 - ``MatchModel`` holds the 64-entry position table, the match length, pointer and predicted byte.
 - ``HistoryMemory`` holds 2048 words of 39 bits with the (39,32) Hsiao code, the gathering register and the armed injection mask.
 - ``Mixer``, ``Apm``, ``ArithmeticEncoder`` and ``ArithmeticDecoder`` follow their sections of the specification.
-- ``Predictor`` ties the units together in the order of the update list, and ``Engine`` handles packets, configuration, block boundaries and the output packing.
+- ``Predictor`` ties the units together in the order of the update list, and ``Engine`` handles packets, configuration, block boundaries and the output packing. ``Engine(block_seq=True)`` gives the release 1.1 status, with ``block_seq`` in beat 0 counted from 0 at power-up and at every ``reset()``. Without it beat 0 is as in release 1.0.
 
 The history memory is never cleared, by block start or by reset, as in the engine. Lane ``L`` of a history word is data bits ``8L+7:8L``. Every read of a word from the memory counts in the status when it is corrected or uncorrectable, so a word read twice counts twice.
 
@@ -23,8 +23,10 @@ Command                                              Result
 ``python3 model/gen_cases.py``                       writes ``tests/cases/`` for ``MIXER_INPUTS`` of 8 (about 20 s)
 ``python3 model/gen_cases.py --mixer-inputs 6``      the same for 6 (or 7), with ``--out`` for another folder
 ``python3 model/gen_cases.py --check``               regenerates in memory and fails on any file that differs
+``python3 model/gen_cases.py --block-seq``           writes the release 1.1 cases to ``tests/cases/eco1/`` (``--check`` as above)
 ``python3 model/cangas_model.py CASE ...``           runs the input file of each case and compares the expected output
 ``python3 model/cangas_model.py --trace CASE``       prints one line for every coded bit (``--block N`` for one block)
+``python3 model/cangas_model.py --block-seq``        with ``--cases-dir tests/cases/eco1``, runs release 1.1 cases
 ``python3 model/cangas_decoder.py``                  decoder self-test (about 90 s, ``--quick`` about 40 s)
 ``python3 model/cangas_decoder.py CASE ...``         decodes the expected output of each case back to its input
 ==================================================== ===================================================================
@@ -113,6 +115,22 @@ frozen
 
 history_fault
   A faulty history macro: every word read from it has data bits 0 and 1 flipped (syndrome 0x0C, weight 2), in the model (``HistoryMemory(read_fault=0x3)``) and in the bench's model of the macro, which does so only in the test ``history_fault``. A configuration of length 600, a 600-byte block and a 300-byte block of text. Each match ends at its first read from the memory and the next byte starts another from the position table, so the statuses count 519 and 242 uncorrectable reads (the count runs through every value up to 519, so bits 0 to 9 all switch) and no corrected one. The injection mask reaches at most a few reads a block and leaves the upper bits of the count unused.
+
+Release 1.1 cases
+-----------------
+
+``--block-seq`` writes the cases of functional ECO 1 to ``tests/cases/eco1/``, in the same format and with their own ``index.txt``. Every case above is there, and only the status beat 0 of its second and later blocks differs from ``tests/cases/``. Each case counts ``block_seq`` from 0, because each starts from a core reset. A bench that plays two cases without a core reset between them must therefore add the number of status packets already sent. Before writing, the generator checks that ``block_seq`` counts the status packets of each case from 0 and that bits 15:2 of beat 0 are zero. It also checks on a model engine that the count goes from 65,535 to 0 and that a reset clears it, since no bench run can reach 65,536 blocks.
+
+The case ``sequence`` exists only there:
+
+============== ====== ======== ========= ========== =========== ==============================================
+Case           Blocks Bytes in Bytes out Beats in   Beats out   Purpose
+============== ====== ======== ========= ========== =========== ==============================================
+sequence       300    144      425       436        1500        ``block_seq`` from 0 to 299 in one case
+============== ====== ======== ========= ========== =========== ==============================================
+
+sequence
+  300 data packets at the reset seeds, 180 of them with no data beat, 96 with one random byte and 24 with two. Packets between the blocks do not count: a configuration of length 1 before block 40, an unknown packet (0xA7) with 0xD1 in its second beat before block 90, a header-only configuration before block 130, a configuration of length 65,536 before block 200, and an unknown packet (0x00) followed by a configuration of length 2 before block 256, so the count carries into its upper byte with two such packets in between. An unknown packet (0xD0) with 0xC1 and 0xD1 in its later beats comes before block 280. The blocks include short, exact and overlong ones. Every block waits for the memories to be cleared, so the case takes about 103,000 ``clk_core`` cycles, about 340 a block.
 
 Trace
 -----

@@ -57,12 +57,15 @@ Beat   Bits      Field
 ====== ========= ===========================================================
 0      0         ``short``: ``tlast`` came before the configured length
 0      1         ``overlong``: bytes past the configured length were dropped
-0      31:2      zero
+0      15:2      zero
+0      31:16     ``block_seq``: status packets sent since the core reset
 1      31:0      bytes coded
 2      31:0      bytes in the data packet
 3      15:0      history words corrected (saturates at 0xFFFF)
 3      31:16     history words found uncorrectable (saturates at 0xFFFF)
 ====== ========= ===========================================================
+
+``block_seq`` is the number, modulo 65,536, of status packets that the engine has sent in full since ``rst_core_n`` was last released. A packet counts once its fourth beat is taken on ``m_axis``. The first block after a core reset therefore reports 0, the next one 1, and 65,535 is followed by 0. A status packet that a core reset withdraws is not counted, because the reset clears the count. The field is new in release 1.1. Release 1.0 sends zero in bits 31:16 of beat 0.
 
 Arithmetic
 ----------

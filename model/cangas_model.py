@@ -603,8 +603,10 @@ class BlockRecord:
 
 
 class Engine:
-    def __init__(self, mixer_inputs=8, history=None):
+    def __init__(self, mixer_inputs=8, history=None, block_seq=False):
         self.mixer_inputs = mixer_inputs
+        self.block_seq = block_seq
+        self.statuses_sent = 0                     # status packets since reset, for block_seq
         self.config = Config()
         self.history = history if history is not None else HistoryMemory()
         self.predictor = Predictor(mixer_inputs, self.history)
@@ -617,6 +619,7 @@ class Engine:
         self.config.reset()
         self.history.arm(0)
         self.armed_since_block = None
+        self.statuses_sent = 0
 
     def run(self, beats):
         for packet in split_packets(beats):
@@ -670,13 +673,16 @@ class Engine:
         record.compressed = list(encoder.output)
         record.corrected = predictor.corrected
         record.uncorrectable = predictor.uncorrectable
+        # Release 1.0 sends zero in bits 31:16 of beat 0, release 1.1 the block sequence number.
+        record.block_seq = self.statuses_sent & 0xFFFF if self.block_seq else 0
         record.status = [
-            int(record.short) | (int(record.overlong) << 1),
+            int(record.short) | (int(record.overlong) << 1) | (record.block_seq << 16),
             len(data),
             len(record.compressed),
             min(record.corrected, 0xFFFF) | (min(record.uncorrectable, 0xFFFF) << 16),
         ]
         self.blocks.append(record)
+        self.statuses_sent += 1
 
         compressed = record.compressed
         for start in range(0, len(compressed), 4):
@@ -760,6 +766,7 @@ def main():
     parser.add_argument("cases", nargs="+", help="case names in the cases folder")
     parser.add_argument("--cases-dir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--mixer-inputs", type=int, default=None)
+    parser.add_argument("--block-seq", action="store_true", help="status beat 0 carries block_seq (release 1.1)")
     parser.add_argument("--trace", action="store_true", help="print one line for every coded bit")
     parser.add_argument("--block", type=int, default=None, help="trace only this block")
     args = parser.parse_args()
@@ -768,7 +775,7 @@ def main():
     for name in args.cases:
         mixer_inputs = args.mixer_inputs or index_mixer_inputs(args.cases_dir, name) or 8
         beats = read_input_hex(os.path.join(args.cases_dir, name + ".in.hex"))
-        engine = Engine(mixer_inputs)
+        engine = Engine(mixer_inputs, block_seq=args.block_seq)
         if args.trace:
             printer = trace_printer(sys.stdout)
             if args.block is None:

@@ -171,9 +171,56 @@ def wrap_block(seed4):
     raise RuntimeError("no wrap layout found")
 
 
+# SEQUENCE CASE
+
+SEQUENCE_BLOCKS = 300
+
+
+def sequence_beats():
+    # Zero-byte blocks are short at the ports, but each one waits for the memories to be
+    # cleared, so the case takes about 340 clk_core cycles a block.
+    random = Random(300)
+    between = {
+        40: config_packet(config_with(length_m1=0), 2),
+        90: unknown_packet([0x00000000000000A7, 0x00000000000000D1]),
+        130: [(0xC1, 0xFF, 1)],
+        200: config_packet(config_with(length_m1=65535), 2),
+        256: unknown_packet([0x0000000000000000])
+        + config_packet(config_with(length_m1=1), 2),
+        280: unknown_packet([0x00000000000000D0, 0x00000000000000C1, 0x00000000000000D1]),
+    }
+    beats = []
+    for index in range(SEQUENCE_BLOCKS):
+        beats += between.get(index, [])
+        draw = random.below(10)
+        size = 0 if draw < 6 else 1 if draw < 8 else 2
+        beats += data_packet([random.below(256) for _ in range(size)])
+    return beats
+
+
+# One short block for each bit of the history word, then double errors across the data and
+# check fields. Eight bytes are enough for the run to read word 0 after the injection.
+SINGLE_ERROR_LENGTH = 8
+DOUBLE_ERRORS = ((0, 1), (7, 8), (15, 16), (23, 24), (30, 31), (31, 32), (32, 38), (35, 36))
+
+
+def single_error_beats():
+    masks = [(1 << bit, 1) for bit in range(39)]
+    masks += [((1 << low) | (1 << high), 0) for low, high in DOUBLE_ERRORS]
+    beats = []
+    for index, (mask, corrected) in enumerate(masks):
+        config = config_with(length_m1=SINGLE_ERROR_LENGTH - 1, inject_mask=mask)
+        if corrected:
+            data = error_block(config, 3000 + index, 1, lambda count: count == 0)
+        else:
+            data = error_block(config, 3000 + index, 0, lambda count: count >= 1)
+        beats += config_packet(config, 3) + data_packet(data)
+    return beats
+
+
 # CASES
 
-def build_cases():
+def build_cases(block_seq=False):
     cases = []
 
     def case(name, purpose, beats):
@@ -269,6 +316,12 @@ def build_cases():
     case("history_fault", "history macro whose every read is uncorrectable: hundreds of uncorrectable words a block",
          config_packet(faulty, 2) + data_packet(text_data(Random(600), 600))
          + data_packet(text_data(Random(601), 300)))
+
+    if block_seq:
+        case("sequence", "300 blocks of 0 to 2 bytes, configuration and unknown packets between some, block_seq 0 to 299",
+             sequence_beats())
+        case("single_errors", "one single-bit error for each of the 39 bits of history word 0, then 8 double errors",
+             single_error_beats())
     return cases
 
 
@@ -278,17 +331,25 @@ def check_case(name, engine, mixer_inputs):
     problems = round_trip(engine, mixer_inputs)
     problems += ["plain history: " + text for text in round_trip(engine, mixer_inputs, plain=True)]
     statuses = [record.status for record in engine.blocks]
+    if engine.block_seq:
+        problems += check_block_seq(name, statuses)
 
     if name == "errors":
         counts = [(status[3] & 0xFFFF, status[3] >> 16) for status in statuses]
         if counts[0] != (1, 0) or counts[1] != (1, 0) or counts[2][0] != 0 or counts[2][1] < 1:
+            problems.append("error counts %s" % counts)
+    if name == "single_errors":
+        counts = [(status[3] & 0xFFFF, status[3] >> 16) for status in statuses]
+        singles = counts[:39]
+        doubles = counts[39:]
+        if singles != [(1, 0)] * 39 or len(doubles) != len(DOUBLE_ERRORS) or any(c or u < 1 for c, u in doubles):
             problems.append("error counts %s" % counts)
     if name == "history_fault":
         counts = [(status[3] & 0xFFFF, status[3] >> 16) for status in statuses]
         if len(counts) != 2 or counts[0][0] or counts[1][0] or counts[0][1] < 256 or counts[1][1] < 128:
             problems.append("error counts %s" % counts)
     if name == "config":
-        flags = [status[0] for status in statuses]
+        flags = [status[0] & 3 for status in statuses]
         if flags != [2, 1]:
             problems.append("flags %s" % flags)
     if name == "wrap":
@@ -298,6 +359,39 @@ def check_case(name, engine, mixer_inputs):
         if moved:
             problems.append("%d weights moved at a mixer rate of zero" % len(moved))
     return problems
+
+
+def check_block_seq(name, statuses):
+    problems = []
+    numbers = [status[0] >> 16 for status in statuses]
+    if numbers != [index & 0xFFFF for index in range(len(statuses))]:
+        problems.append("block_seq does not count the status packets from 0")
+    if any(status[0] & 0xFFFC for status in statuses):
+        problems.append("status beat 0 bits 15:2 are not zero")
+
+    if name == "sequence":
+        sizes = [status[1] for status in statuses]
+        flags = [status[0] & 3 for status in statuses]
+        if len(statuses) < 300 or 255 not in numbers or 256 not in numbers:
+            problems.append("%d blocks, block_seq does not pass 255 to 256" % len(statuses))
+        if 2 * sizes.count(0) < len(sizes) or max(sizes) > 2:
+            problems.append("block sizes %s are not mostly zero-byte" % sorted(set(sizes)))
+        if set(flags) != {0, 1, 2}:
+            problems.append("flags %s, expected short, exact and overlong blocks" % sorted(set(flags)))
+    return problems
+
+
+def check_count_wrap(mixer_inputs):
+    # The count wraps and a reset clears it, which no case can show in a bench run.
+    engine = Engine(mixer_inputs, block_seq=True)
+    engine.statuses_sent = 65534
+    engine.run(data_packet([]) * 3)
+    engine.reset()
+    engine.run(data_packet([]))
+    numbers = [record.status[0] >> 16 for record in engine.blocks]
+    if numbers != [65534, 65535, 0, 0]:
+        return ["block_seq after 65,534 blocks and a reset: %s" % numbers]
+    return []
 
 
 def check_wrap(engine, mixer_inputs):
@@ -348,15 +442,25 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Writes the test cases of tests/cases from the reference model")
     parser.add_argument("--mixer-inputs", type=int, default=8, choices=(6, 7, 8))
-    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--block-seq", action="store_true",
+                        help="release 1.1 status with block_seq, and the sequence case, in tests/cases/eco1")
+    parser.add_argument("--out", default=None)
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     args = parser.parse_args()
+    if args.out is None:
+        args.out = os.path.join(here, "..", "tests", "cases")
+        if args.block_seq:
+            args.out = os.path.join(args.out, "eco1")
 
     files = {}
     index = [BANNER]
     failures = 0
-    for name, purpose, beats in build_cases():
-        engine = Engine(args.mixer_inputs, HistoryMemory(READ_FAULTS.get(name, 0)))
+    if args.block_seq:
+        for text in check_count_wrap(args.mixer_inputs):
+            print("FAIL block_seq: %s" % text)
+            failures += 1
+    for name, purpose, beats in build_cases(args.block_seq):
+        engine = Engine(args.mixer_inputs, HistoryMemory(READ_FAULTS.get(name, 0)), args.block_seq)
         output = engine.run(beats)
         problems = check_case(name, engine, args.mixer_inputs)
         for text in problems:
