@@ -12,10 +12,12 @@ all: views
 # MODEL AND CASES
 cases:
 	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases
+	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases/eco1 --block-seq
 
 model-test:
 	$(PYTHON) model/cangas_decoder.py --quick
 	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases --check
+	$(PYTHON) model/gen_cases.py --mixer-inputs $(MIXER_INPUTS) --out tests/cases/eco1 --block-seq --check
 
 # RTL CHECKS
 bench:
@@ -23,10 +25,14 @@ bench:
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-proof
+	$(MAKE) --no-print-directory eco-proof-fault
 
 include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include eco/eco1.mk
 
 # CI: RTL checks, then the flow through global placement
 .PHONY: ci-flow ci-place ci-early
@@ -46,11 +52,14 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_legal.odb --out build/signoff/early
 
 # SIGN-OFF
-# The whole signoff run and the own checks both run, and either one failing fails the target.
-signoff: final views image
+# The frozen design and the ECO each get a whole signoff run, side by side, and their own
+# checks. Every one of them runs, and any one failing fails the target.
+signoff: final views image eco-final eco-views eco-image
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory eco-check-own || status=1; \
+	$(MAKE) --no-print-directory eco-proof || status=1; \
 	exit $$status
 
 signoff-run:
