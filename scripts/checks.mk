@@ -4,6 +4,7 @@ CHECK_OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
 CHECK_OPENROAD_PYTHON ?= openroad -python -exit -no_splash
 FINAL_DIR ?= $(FLOW_DIR)/final
 FLOORPLAN_DB ?= $(FLOW_DIR)/4_place.odb
+FLOORPLAN_START_DB ?= $(FLOW_DIR)/3_scan.odb
 OWN_CHECKS := check-xprop check-scan check-vt check-floorplan check-clocks check-trunk
 
 .PHONY: check-own $(OWN_CHECKS)
@@ -23,7 +24,7 @@ check-vt:
 
 check-floorplan:
 	$(CHECK_OPENROAD_PYTHON) scripts/check_floorplan.py --db $(FLOORPLAN_DB) \
-	  --start-db $(FLOW_DIR)/3_scan.odb --chains $(FLOW_DIR)/scan_chains.txt
+	  --start-db $(FLOORPLAN_START_DB) --chains $(FLOW_DIR)/scan_chains.txt
 
 check-clocks:
 	CLOCK_DB=$(FINAL_DIR)/cangas_cm.odb CLOCK_SPEF=$(FINAL_DIR)/cangas_cm_CORNER.spef \
