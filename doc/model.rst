@@ -121,7 +121,7 @@ Release 1.1 cases
 
 ``--block-seq`` writes the cases of functional ECO 1 to ``tests/cases/eco1/``, in the same format and with their own ``index.txt``. Every case above is there, and only the status beat 0 of its second and later blocks differs from ``tests/cases/``. Each case counts ``block_seq`` from 0, because each starts from a core reset. A bench that plays two cases without a core reset between them must therefore add the number of status packets already sent. Before writing, the generator checks that ``block_seq`` counts the status packets of each case from 0 and that bits 15:2 of beat 0 are zero. It also checks on a model engine that the count goes from 65,535 to 0 and that a reset clears it, since no bench run can reach 65,536 blocks.
 
-The case ``sequence`` exists only there:
+Three cases exist only there. ``single_errors`` injects one single-bit error into each of the 39 bits of history word 0 and then eight double errors, in 8-byte blocks, and the bench's errors run plays it. ``length_bits`` sets each bit of ``length_m1`` alone and then a length of 1, each before a 2-byte packet, and the lengths run plays it. ``sequence`` is the count's own case:
 
 ============== ====== ======== ========= ========== =========== ==============================================
 Case           Blocks Bytes in Bytes out Beats in   Beats out   Purpose

@@ -55,15 +55,13 @@ $(ECO_DIR)/2_eco.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/0_start.odb $(ECO_
 	  ECO_CHAINS_IN=$(FLOW_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_DIR)/scan_chains.txt ECO_OUT=$(ECO_DIR)/2_eco.odb \
 	  $(OPENROAD_PYTHON) flow/eco1.py > $(ECO_LOGS)/2_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/2_eco.log; exit 1; }
 
-# The router's rule check on the stage's wires: the ECO's own passes free the wires around each
-# new marker, and the flow's check that closes the trunk stage then judges the result.
-$(ECO_DIR)/3_eco_checked.odb: $(ECO_DIR)/2_eco.odb $(ECO_DIR)/0_start.odb flow/eco1_check.py flow/eco1_repair.tcl \
-  flow/drc_markers.tcl flow/drc_repair.tcl flow/hold.tcl
+# The router's rule check on the stage's wires with its repair passes, and the extraction that
+# the ECO rounds read
+$(ECO_DIR)/3_eco.odb: $(ECO_DIR)/2_eco.odb $(ECO_DIR)/0_start.odb flow/eco1_check.py flow/eco1_extract.tcl \
+  flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
 	$(ECO_FLOW) ECO_START=$(ECO_DIR)/0_start.odb ECO_CHECK_IN=$(ECO_DIR)/2_eco.odb ECO_CHECK_OUT=$@ \
-	  $(OPENROAD_PYTHON) flow/eco1_check.py > $(ECO_LOGS)/3_eco_repair.log 2>&1 || { tail -20 $(ECO_LOGS)/3_eco_repair.log; exit 1; }
-
-$(ECO_DIR)/3_eco.odb: $(ECO_DIR)/3_eco_checked.odb flow/eco_drc.tcl flow/drc_markers.tcl flow/drc_repair.tcl flow/hold.tcl $(BACKEND_COMMON)
-	$(ECO_FLOW) DRC_IN=3_eco_checked DRC_OUT=3_eco DRC_REFERENCE=0_start $(OPENROAD) flow/eco_drc.tcl > $(ECO_LOGS)/3_eco_check.log 2>&1
+	  $(OPENROAD_PYTHON) flow/eco1_check.py > $(ECO_LOGS)/3_eco_check.log 2>&1 || { tail -20 $(ECO_LOGS)/3_eco_check.log; exit 1; }
+	$(ECO_FLOW) ECO_STAGE=3_eco $(OPENROAD) flow/eco1_extract.tcl > $(ECO_LOGS)/3_eco_extract.log 2>&1
 
 # Timing repair in the flow's two ECO rounds and their rule check
 $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/3_eco.odb flow/eco.tcl flow/eco_guides.tcl flow/hold.tcl $(BACKEND_COMMON)

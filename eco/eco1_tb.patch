@@ -322,7 +322,7 @@
      core_reset_at(0.4);
      use_sink(READY_BURSTS, 0);
      header_waits = 0;
-@@ -733,10 +882,21 @@
+@@ -733,10 +882,22 @@
      play_case("frozen");
    endtask
  
@@ -335,6 +335,7 @@
 +    header_stall_cycles = 120;
 +    body_stall_cycles = 2000;
      play_case("lengths");
++    play_case("length_bits");
 +    $display("lengths: %0d cycles with a beat due at full rate, %0d stalls after a header, %0d after a data beat",
 +             drops_checked, header_stalls, body_stalls);
 +    if (drops_checked < 3)
@@ -344,7 +345,7 @@
    endtask
  
    task automatic test_backpressure();
-@@ -875,6 +1035,8 @@
+@@ -875,6 +1036,8 @@
      play_case("errors");
      use_sink(READY_ALWAYS, 100);
      play_case("saturate");
@@ -353,7 +354,7 @@
    endtask
  
    task automatic test_wrap();
-@@ -889,6 +1051,71 @@
+@@ -889,6 +1052,71 @@
      play_case("history_fault");
    endtask
  
@@ -425,7 +426,7 @@
    // MAIN SEQUENCE
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -949,6 +1176,8 @@
+@@ -949,6 +1177,8 @@
        test_wrap();
      else if (test_name == "history_fault")
        test_history_fault();

@@ -440,74 +440,14 @@ for net in block.getNets():
         rerouted.append(name)
 gone = [name for name in nets_before if block.findNet(name) is None]
 
-# NEIGHBOURS
-# The router does not judge every rule against a held net: with only the changed nets free,
-# run 1 of this stage left 21 router violations (shorts and end-of-line spacing on M2 and M3
-# at the new cells' pins) and the rule check then named 112 markers on 819. Signal nets whose
-# wires on M1 to M4 come within a margin of a new cell are therefore routed again as well,
-# from their own guides, so that the router places those wires and the new ones together.
-# Clock nets stay held, so that the tree keeps its wires.
-margin = int(float(os.environ.get("ECO_NEIGHBOUR_UM", "1.0")) * block.getDbUnitsPerMicron())
-tile = 10 * block.getDbUnitsPerMicron()
-areas = {}
-for inst in new_insts:
-    box = inst.getBBox()
-    area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-    for tx in range(area[0] // tile, area[2] // tile + 1):
-        for ty in range(area[1] // tile, area[3] // tile + 1):
-            areas.setdefault((tx, ty), []).append(area)
-
-
-def near_new_cell(x1, y1, x2, y2):
-    for tx in range(x1 // tile, x2 // tile + 1):
-        for ty in range(y1 // tile, y2 // tile + 1):
-            for ax1, ay1, ax2, ay2 in areas.get((tx, ty), ()):
-                if x1 <= ax2 and ax1 <= x2 and y1 <= ay2 and ay1 <= y2:
-                    return True
-    return False
-
-
-low_layers = {"M1", "M2", "M3", "M4"}
-routed_names = set(rerouted)
-neighbours_routed = []
-iterator = odb.dbWirePathItr()
-path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
-for net in block.getNets():
-    if net.isSpecial() or net.getSigType() != "SIGNAL" or net.getName() in routed_names:
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    # A wire stays close to the box of its pins, which is a quick first test.
-    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-    if not boxes or not near_new_cell(min(b.xMin() for b in boxes) - tile, min(b.yMin() for b in boxes) - tile,
-                                      max(b.xMax() for b in boxes) + tile, max(b.yMax() for b in boxes) + tile):
-        continue
-    found = False
-    iterator.begin(wire)
-    while not found and iterator.getNextPath(path):
-        while iterator.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                continue
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() in low_layers \
-                    and near_new_cell(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                found = True
-                break
-    if found:
-        neighbours_routed.append(net.getName())
-        odb.dbWire_destroy(wire)
-rerouted += neighbours_routed
-print(f"eco: {len(rerouted)} nets routed again ({len(neighbours_routed)} of them neighbours of new cells), "
-      f"{len(gone)} nets removed")
+print(f"eco: {len(rerouted)} nets routed again, {len(gone)} nets removed")
 tcl(f"global_route -end_incremental -congestion_report_file {report_dir}/2_eco_congestion.rpt")
 
-# Every other net is held, so that the router routes only the changed nets. Its last passes
-# over stubborn tiles took seven minutes each and left 21 of 549 violations after eight
-# iterations, so it stops there, and the rule check's repair passes route each net that a
-# marker names again together with its neighbour.
+# Every other net is held, so that the router routes only the changed nets: without holds it
+# routes every net of the block again (this stage's third run, 22 GB a fifth of the way into
+# its first pass). It stops after a set number of iterations, since its passes over stubborn
+# tiles took seven minutes each and left 21 of 549 violations after eight, and the rule
+# check's repair passes take what is left.
 tcl("set ::eco_routed {}")
 for name in rerouted:
     tcl(f"lappend ::eco_routed {{{name}}}")

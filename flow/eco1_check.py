@@ -9,12 +9,12 @@ import odb
 
 # RULE CHECK OF THE ECO'S WIRES
 # The router does not judge corner spacing or end-of-line keep-outs between a wire that it
-# routes and a held net: run 1 of this stage left 113 new markers (81 of them corner spacing)
-# and the flow's repair passes, which route only the nets that a marker names, spent 64
-# router iterations on each pass over the last one to eleven violations against held shapes.
-# Here each new marker frees its own nets and every signal net with wire on M1 to M4 within a
-# margin of it, so that the router can move the wires on both sides of the marker, and the
-# router stops after a set number of iterations (eco1_repair.tcl).
+# routes and a held net. A marker that the start database did not have is new: its nets lose
+# their wires and are routed again in a session of their own with every other net held and
+# the router stopped after a set number of iterations, and the check runs again. A pass on
+# ECO run 1 that let the router run its 64 iterations took 20 minutes over its last
+# violation, and freeing the wires around each marker as well (run 2) made more markers at the
+# edge of what it freed (113 before, 179 after), so the passes are short and many.
 
 flow_dir = os.environ["FLOW_DIR"]
 report_dir = os.path.join(flow_dir, "reports")
@@ -22,10 +22,8 @@ script_dir = os.path.dirname(os.path.abspath(__file__))
 start_db = os.environ["ECO_START"]
 stage_in = os.environ["ECO_CHECK_IN"]
 stage_out = os.environ["ECO_CHECK_OUT"]
-margin_um = float(os.environ.get("ECO_NEIGHBOUR_UM", "1.0"))
 threads = os.environ.get("FLOW_THREADS", "4")
-passes = 4
-low_layers = {"M1", "M2", "M3", "M4"}
+passes = int(os.environ.get("ECO_CHECK_PASSES", "8"))
 
 
 def fail(message):
@@ -75,44 +73,51 @@ def check(odb_path, report):
     return read_markers(report)
 
 
-def neighbours(odb_path, boxes, margin):
-    database = odb.dbDatabase.create()
-    odb.read_db(database, odb_path)
-    block = database.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    areas = [(int((x1 - margin) * dbu), int((y1 - margin) * dbu), int((x2 + margin) * dbu), int((y2 + margin) * dbu))
-             for x1, y1, x2, y2 in boxes]
+# REPAIR SESSION
+def repair(odb_in, odb_out, names):
+    import openroad
 
-    def near(x1, y1, x2, y2):
-        return any(x1 <= ax2 and ax1 <= x2 and y1 <= ay2 and ay1 <= y2 for ax1, ay1, ax2, ay2 in areas)
+    # The technology must outlive the design, or the session crashes.
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
 
-    found = set()
-    iterator = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    for net in block.getNets():
-        wire = net.getWire()
-        if wire is None or net.isSpecial() or net.getSigType() != "SIGNAL":
-            continue
-        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-        reach = 10 * dbu
-        if not pins or not near(min(b.xMin() for b in pins) - reach, min(b.yMin() for b in pins) - reach,
-                                max(b.xMax() for b in pins) + reach, max(b.yMax() for b in pins) + reach):
-            continue
-        iterator.begin(wire)
-        hit = False
-        while not hit and iterator.getNextPath(path):
-            while iterator.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia() or shape.getTechLayer() is None or shape.getTechLayer().getName() not in low_layers:
-                    continue
-                if near(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                    hit = True
-                    break
-        if hit:
-            found.add(net.getName())
-    odb.dbDatabase.destroy(database)
-    return found
+    def tcl(command):
+        design.evalTclString(command)
+
+    tcl(f"source {script_dir}/hold.tcl")
+    tcl(f"read_db {odb_in}")
+    block = design.getBlock()
+    routed = set()
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"no net {name}")
+        if not net.isSpecial() and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            routed.add(name)
+    print(f"{len(routed)} nets routed again")
+    tcl("set ::repair_names {}")
+    for name in sorted(routed):
+        tcl(f"lappend ::repair_names {{{name}}}")
+    tcl("set ::repair_names [lsort $::repair_names]\n"
+        "set held_nets {}\n"
+        "foreach net [[ord::get_db_block] getNets] {\n"
+        "  if {[lsearch -exact -sorted $::repair_names [$net getName]] < 0} { lappend held_nets $net }\n"
+        "}")
+    tcl("set held [hold_nets $held_nets]")
+    tcl("clear_access_points")
+    tcl("set_thread_count $::env(ROUTE_THREADS)")
+    tcl(f"detailed_route -output_drc {odb_out}.route_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1")
+    tcl('puts "router violations [detailed_route_num_drvs]"')
+    tcl("release_nets $held")
+    tcl('if {![design_is_routed]} { error "unrouted nets remain" }')
+    design.writeDb(odb_out)
+
+
+if "ECO_REPAIR_IN" in os.environ:
+    with open(os.environ["ECO_REPAIR_NETS"]) as stream:
+        repair(os.environ["ECO_REPAIR_IN"], os.environ["ECO_REPAIR_OUT"], stream.read().split())
+    sys.exit(0)
 
 
 # The start database's own markers are the stock ones, and only markers that it lacks are new.
@@ -129,20 +134,21 @@ for number in range(1, passes + 2):
         print(f"  {rule} {layer} ({box[0]:.3f}, {box[1]:.3f}): {', '.join(nets)}")
     if not new or number > passes:
         break
-    named = {name for marker in new for name in marker[3]}
-    nearby = neighbours(current, [marker[2] for marker in new], margin_um)
-    names = sorted(named | nearby)
+    names = sorted({name for marker in new for name in marker[3]})
     net_list = os.path.join(flow_dir, f"2_eco_repair{number}.nets")
     with open(net_list, "w") as stream:
         stream.write("\n".join(names) + "\n")
     repaired = os.path.join(flow_dir, f"2_eco_repair{number}.odb")
     log = os.path.join(report_dir, f"2_eco_repair{number}.log")
-    openroad(os.path.join(script_dir, "eco1_repair.tcl"), log, REPAIR_IN=current, REPAIR_OUT=repaired,
-             REPAIR_NETS=net_list)
+    environment = dict(os.environ, ECO_REPAIR_IN=current, ECO_REPAIR_OUT=repaired, ECO_REPAIR_NETS=net_list)
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-python", "-exit", "-threads", threads, os.path.abspath(__file__)],
+                                env=environment, stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.exists(repaired):
+        fail(f"repair pass {number} failed, see {log}")
     with open(log) as stream:
         violations = [line.strip() for line in stream if line.startswith("router violations")]
-    print(f"eco repair {number}: {len(named)} named nets and {len(names) - len(named)} neighbours routed again "
-          f"({violations[-1] if violations else 'no router line'})")
+    print(f"eco repair {number}: {len(names)} nets routed again ({violations[-1] if violations else 'no router line'})")
     if current != stage_in:
         os.remove(current)
     current = repaired

@@ -218,6 +218,17 @@ def single_error_beats():
     return beats
 
 
+# A configuration with each bit of length_m1 set alone, then one of length 1, each before a
+# 2-byte packet. A length bit that is lost or stuck shows in the byte count and the flags.
+def length_bit_beats():
+    random = Random(16)
+    beats = []
+    for length_m1 in [1 << bit for bit in range(16)] + [0]:
+        beats += config_packet(config_with(length_m1=length_m1), 2)
+        beats += data_packet([random.below(256) for _ in range(2)])
+    return beats
+
+
 # CASES
 
 def build_cases(block_seq=False):
@@ -322,6 +333,8 @@ def build_cases(block_seq=False):
              sequence_beats())
         case("single_errors", "one single-bit error for each of the 39 bits of history word 0, then 8 double errors",
              single_error_beats())
+        case("length_bits", "each bit of length_m1 set alone, then a length of 1, each before a 2-byte packet",
+             length_bit_beats())
     return cases
 
 
@@ -344,6 +357,10 @@ def check_case(name, engine, mixer_inputs):
         doubles = counts[39:]
         if singles != [(1, 0)] * 39 or len(doubles) != len(DOUBLE_ERRORS) or any(c or u < 1 for c, u in doubles):
             problems.append("error counts %s" % counts)
+    if name == "length_bits":
+        outcome = [(status[0] & 3, status[1]) for status in statuses]
+        if outcome != [(0, 2)] + [(1, 2)] * 15 + [(2, 1)]:
+            problems.append("flags and byte counts %s" % outcome)
     if name == "history_fault":
         counts = [(status[3] & 0xFFFF, status[3] >> 16) for status in statuses]
         if len(counts) != 2 or counts[0][0] or counts[1][0] or counts[0][1] < 256 or counts[1][1] < 128:
