@@ -40,8 +40,11 @@ def driver_of(net):
     return None
 
 
+# A command's Tcl error stops the stage: the session itself logs it and goes on.
 def tcl(command):
-    design.evalTclString(command)
+    design.evalTclString(f"set ::eco_failed [catch {{{command}}} ::eco_message]")
+    if design.evalTclString("set ::eco_failed").strip() != "0":
+        fail(f"{command.splitlines()[0]}: " + design.evalTclString("set ::eco_message"))
 
 
 flow_dir = os.environ["FLOW_DIR"]
@@ -443,10 +446,12 @@ gone = [name for name in nets_before if block.findNet(name) is None]
 print(f"eco: {len(rerouted)} nets routed again, {len(gone)} nets removed")
 tcl(f"global_route -end_incremental -congestion_report_file {report_dir}/2_eco_congestion.rpt")
 
-# Every other net is held, so that the router routes only the changed nets: without holds it
-# routes every net of the block again (this stage's third run, 22 GB a fifth of the way into
-# its first pass). It stops after a set number of iterations, since its passes over stubborn
-# tiles took seven minutes each and left 21 of 549 violations after eight, and the rule
+# The router does not judge corner spacing or end-of-line keep-outs between a wire that it
+# routes and a held net: with every other net held, this stage's first runs left 112 to 145
+# new markers there, and repair passes that routed each marker's nets again with the rest
+# held made new ones beside them (145, 62, 50 in three passes). Only the clock nets are held,
+# so that the tree keeps its wires, and the router keeps the signal wires that it finds legal
+# and moves only those in its way. It stops after a set number of iterations, and the rule
 # check's repair passes take what is left.
 tcl("set ::eco_routed {}")
 for name in rerouted:
@@ -454,7 +459,9 @@ for name in rerouted:
 tcl("set ::eco_sorted [lsort $::eco_routed]\n"
     "set held_nets {}\n"
     "foreach net [[ord::get_db_block] getNets] {\n"
-    "  if {[lsearch -exact -sorted $::eco_sorted [$net getName]] < 0} { lappend held_nets $net }\n"
+    "  if {[$net getSigType] eq {CLOCK} && [lsearch -exact -sorted $::eco_sorted [$net getName]] < 0} {\n"
+    "    lappend held_nets $net\n"
+    "  }\n"
     "}\n"
     "set ::eco_held [hold_nets $held_nets]")
 tcl("clear_access_points")

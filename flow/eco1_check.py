@@ -8,13 +8,12 @@ import time
 import odb
 
 # RULE CHECK OF THE ECO'S WIRES
-# The router does not judge corner spacing or end-of-line keep-outs between a wire that it
-# routes and a held net. A marker that the start database did not have is new: its nets lose
-# their wires and are routed again in a session of their own with every other net held and
-# the router stopped after a set number of iterations, and the check runs again. A pass on
-# ECO run 1 that let the router run its 64 iterations took 20 minutes over its last
-# violation, and freeing the wires around each marker as well (run 2) made more markers at the
-# edge of what it freed (113 before, 179 after), so the passes are short and many.
+# A marker that the start database did not have is new. Its nets lose their wires and are
+# routed again in a session of their own, with only the clock nets held as in the stage and
+# the router stopped after a set number of iterations, and the check runs again. With every
+# signal net held as well, each pass left about four fifths of the markers before it (ECO run
+# 4: 145, 62, 50), nearly all corner spacing against a held net, which the router does not
+# judge.
 
 flow_dir = os.environ["FLOW_DIR"]
 report_dir = os.path.join(flow_dir, "reports")
@@ -81,8 +80,11 @@ def repair(odb_in, odb_out, names):
     tech = openroad.Tech()
     design = openroad.Design(tech)
 
+    # A command's Tcl error stops the stage: the session itself logs it and goes on.
     def tcl(command):
-        design.evalTclString(command)
+        design.evalTclString(f"set ::eco_failed [catch {{{command}}} ::eco_message]")
+        if design.evalTclString("set ::eco_failed").strip() != "0":
+            fail(f"{command.splitlines()[0]}: " + design.evalTclString("set ::eco_message"))
 
     tcl(f"source {script_dir}/hold.tcl")
     tcl(f"read_db {odb_in}")
@@ -102,7 +104,9 @@ def repair(odb_in, odb_out, names):
     tcl("set ::repair_names [lsort $::repair_names]\n"
         "set held_nets {}\n"
         "foreach net [[ord::get_db_block] getNets] {\n"
-        "  if {[lsearch -exact -sorted $::repair_names [$net getName]] < 0} { lappend held_nets $net }\n"
+        "  if {[$net getSigType] eq {CLOCK} && [lsearch -exact -sorted $::repair_names [$net getName]] < 0} {\n"
+        "    lappend held_nets $net\n"
+        "  }\n"
         "}")
     tcl("set held [hold_nets $held_nets]")
     tcl("clear_access_points")

@@ -11,7 +11,7 @@ The RTL patch adds a 16-bit register ``block_seq_q`` to ``cm_stream_out``, clear
 - Cases: ``model/gen_cases.py --block-seq`` writes ``tests/cases/eco1/`` from the reference model, the frozen cases unchanged, and a new case ``sequence`` of 300 blocks (180 of zero bytes) with configuration and unknown packets between them, so that the count runs from 0 to 299 and passes 255 to 256 in one case. ``make model-test`` checks both sets.
 - Bench: ``eco/eco1_tb.patch`` checks bits 31:16 of every status packet of every run against the bench's own count of fourth beats taken since ``rst_core_n`` rose, and bits 15:2 against zero. The new run ``test=sequence`` resets the core during each of the four status beats (beat 3 held four cycles by back-pressure when the reset comes), in the cycle after beat 3 is taken and at a random point, and then plays the whole case with beats 0 and 3 held. ``signoff run signoff/cangas_cm_eco1.toml --only lock,design,bench``: lock 2/2, design 14/14, bench 16/16, 36.0 s for the twelve runs. The patched bench fails on the frozen RTL (``sequence`` 40 errors, ``lengths`` 24, ``reset_core`` 4).
 - Wrap: ``make eco-proof`` proves by k-induction (SBY, smtbmc z3) on the patched ``cm_stream_out`` that every beat 0 offered carries the count of fourth beats taken since reset, modulo 65,536, with bits 15:2 zero; a cover trace from 65,535 reaches beat 0 carrying 0. ``make eco-proof-fault`` runs the same properties on a copy whose count steps by two and must fail (it does, at step 12).
-- Coverage and mutants (default draw): 99.8% of lines, 99.4% of branches, 30 of 30 and 20 of 20 mutants caught. Review draws with ``--seed 1`` to ``16`` put three mutants into the new logic or the register it reads (seed 6: a bit of the count's reset value; seeds 4 and 10: ``block_done_q``), all caught. Seeds 3, 10 and 11 failed the check with 25 of 30 caught, on survivors in the frozen logic (``cm_secded``, ``cm_match_model``, ``cm_mixer``, ``cm_stream_in``, ``cm_stretch``, ``cm_context_model``, ``cm_coder``). They are weaknesses of the frozen bench that the ECO's bench inherits, and are listed under Open.
+- Coverage and mutants (default draw, ``build/signoff/eco1_mutfix_default``): 99.8% of lines, 99.4% of branches, 30 of 30 and 20 of 20 mutants caught, bench 27.1 s. Review draws with ``--seed 1`` to ``16`` put three mutants into the new logic or the register it reads (seed 6: a bit of the count's reset value; seeds 4 and 10: ``block_done_q``), all caught. Seeds 3, 10 and 11 first failed with 25 of 30 caught, on survivors in the frozen logic that the ECO's bench inherits. The bench patch now injects a single error into every bit of history word 0 (case ``single_errors``), stalls the source inside packets, checks that beats past the configured length and unknown packets are taken at full rate, and sets each bit of the length alone (case ``length_bits``). Seeds 3, 11 and 16 then passed (26 of 30 or better). Seed 10 still fails with 25 of 30: four of its survivors change no output (a stretch product's low bits that are shifted out, a check byte read two cycles after it loads, a sign bit equal to its neighbour for every input, extra lookups on an unchanged index), and the fifth, bit 15 of the length at reset, shows only after byte 32,768 of a block, about 60 s of simulation against the bench's 40 s. The other survivors of passing seeds were not all analysed.
 
 The netlist change
 ------------------
@@ -44,18 +44,26 @@ ECO run   Route                                            Rule check (start: 67
 2         585 nets and 1,281 signal nets with wire on M1   773 markers, 113 new          the new markers' nets and 1,970 signal nets
           to M4 within 1 um of a new cell, 8 iterations,   (81 corner spacing, 77 of     within 1 um of them, 8 iterations, 6 router
           7 router violations, 10.5 min                    them routed against held)     violations; check 2: 813 markers, 179 new
-3         585 nets, only the clock nets held               not reached                   stopped: the router routed every net again
-                                                                                         (22 GB a fifth of the way into its first pass)
-4         run 1's route; repair of each new marker's nets  819 markers, 145 new          see below
-          alone, others held, 8 iterations a pass, up to
-          eight passes
+3         585 nets, only the clock nets held               not reached                   stopped by hand for its memory (22 GB a fifth
+                                                                                         of the way into its first pass)
+4         run 1's route; repair of each new marker's nets  819 markers, 145 new          163 nets, 1 router violation; check 2: 62 new;
+          alone, others held, 8 iterations a pass, up to   (start's own markers taken    91 nets, 9; check 3: 50 new; 73 nets, 8;
+          eight passes                                     out by rule, layer and box)   stopped (about 12 min a pass)
 ========= ================================================ ============================= =================================================
 
-Freeing the wires round the markers (run 2) only moved the boundary between routed and held wires, and made more markers there than it removed. Releasing every signal net (run 3) makes the router route the whole block again, which the ECO must not do. Run 4 keeps the held set small and the passes short, and its outcome is below.
+Freeing the wires round the markers (run 2) only moved the boundary between routed and held wires, and made more markers there than it removed. In run 4 each pass left about four fifths of the markers before it, and 42 of check 3's 50 were corner spacing between a net that the pass had routed and a held one, so the held-net passes cannot end the markers in the eight passes that the script allows. Run 3 was stopped early in its first pass for its memory, which peaked at 26 GB in run 5, below the 28 GB of the routing stage. Run 5 holds only the clock nets, in the route and in the repair passes. Its first router pass found no violation in its first fifth (363 near the new cells by 30%), and stopped four minutes in:
+
+::
+
+    [ERROR DRT-1231] Pin u_match.g_entry\[0\].position_q\[2\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-0002] Detailed routing has not been run yet.
+
+The pin is a scan enable far from the change, on a net that the ECO did not touch. The stage script went on after the error, since a Tcl error in the Python session is only logged, and wrote a database with the changed nets unrouted. Every tool command of ``flow/eco1.py`` and ``flow/eco1_check.py`` now runs under ``catch`` and a failure stops the stage. ``signoff help closing`` (ECOs) gives the remedy seen on another block: destroy the named nets' wires as well and route again. That, with a route that holds only the clock nets, is the next step; it was not run.
 
 Open
 ----
 
-- The ECO has no final database yet, so none of its sign-off figures, its ``[frozen]`` table's exceptions and its goals on cells and nets exist. ``signoff/cangas_cm_eco1.toml`` holds the configuration without them.
+- The ECO has no final database yet, so none of its sign-off figures, its ``[frozen]`` table's exceptions and its goals on cells and nets exist. ``signoff/cangas_cm_eco1.toml`` holds the configuration without them, and the before-and-after table against run 10 waits for that database.
+- The stage's route: with held signal nets it leaves new markers that its passes cannot clear, and with only clock nets held it stopped at a pin without access point (run 5). Not yet tried: the remedy for DRT-1231 above, and cells placed with room round them in the 50% dense stream-out region.
 - Release 1.1 has not started.
-- Mutant survivors of review draws in the frozen logic (seeds 3, 10 and 11) have no better test yet.
+- Review draw seed 10 fails the mutants check (25 of 30), for the survivors described above.
