@@ -8,7 +8,9 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_FLOW := FLOW_DIR=$(ECO_DIR)
 ECO_END_ITER ?= 8
-export ECO_END_ITER
+# Nets held while the stage routes: clock (the clock nets) or none
+ECO_HOLD ?= clock
+export ECO_END_ITER ECO_HOLD
 
 .PHONY: eco-source eco-synth eco eco-final eco-views eco-image eco-check-own eco-signoff-run eco-bench
 

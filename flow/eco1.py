@@ -443,28 +443,44 @@ for net in block.getNets():
         rerouted.append(name)
 gone = [name for name in nets_before if block.findNet(name) is None]
 
+# Nets that the router found a pin of without access point lose their wires too, so that it
+# routes them again (DRT-1231 on an untouched scan-enable net in ECO runs 5 to 7).
+for name in os.environ.get("ECO_FREE_NETS", "").split():
+    net = block.findNet(name)
+    if net is None:
+        fail(f"no net {name} to route again")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if name not in rerouted:
+        rerouted.append(name)
+
 print(f"eco: {len(rerouted)} nets routed again, {len(gone)} nets removed")
 tcl(f"global_route -end_incremental -congestion_report_file {report_dir}/2_eco_congestion.rpt")
 
 # The router does not judge corner spacing or end-of-line keep-outs between a wire that it
 # routes and a held net: with every other net held, this stage's first runs left 112 to 145
 # new markers there, and repair passes that routed each marker's nets again with the rest
-# held made new ones beside them (145, 62, 50 in three passes). Only the clock nets are held,
-# so that the tree keeps its wires, and the router keeps the signal wires that it finds legal
-# and moves only those in its way. It stops after a set number of iterations, and the rule
-# check's repair passes take what is left.
+# held made new ones beside them (145, 62, 50 in three passes). ECO_HOLD therefore holds only
+# the clock nets (clock), so that the tree keeps its wires, or no net (none). Both stopped in
+# the router's first pass at a pin without access point far from the change (DRT-1231, runs
+# 5 to 8). The router stops after a set number of iterations, and the rule check's repair
+# passes take what is left.
 tcl("set ::eco_routed {}")
 for name in rerouted:
     tcl(f"lappend ::eco_routed {{{name}}}")
 tcl("set ::eco_sorted [lsort $::eco_routed]\n"
     "set held_nets {}\n"
     "foreach net [[ord::get_db_block] getNets] {\n"
-    "  if {[$net getSigType] eq {CLOCK} && [lsearch -exact -sorted $::eco_sorted [$net getName]] < 0} {\n"
+    "  if {$::env(ECO_HOLD) eq {clock} && [$net getSigType] eq {CLOCK}\n"
+    "      && [lsearch -exact -sorted $::eco_sorted [$net getName]] < 0} {\n"
     "    lappend held_nets $net\n"
     "  }\n"
     "}\n"
     "set ::eco_held [hold_nets $held_nets]")
-tcl("clear_access_points")
+# The routing stage's access points stand when no net is held: cleared, the router found none
+# for a scan-enable pin far from the change (DRT-1231, runs 5 and 6).
+if os.environ["ECO_HOLD"] != "none":
+    tcl("clear_access_points")
 tcl("set_thread_count $::env(ROUTE_THREADS)")
 tcl(f"detailed_route -output_drc {report_dir}/2_eco_route_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1")
 tcl("set_thread_count $::env(FLOW_THREADS)")

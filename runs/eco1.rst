@@ -58,12 +58,12 @@ Freeing the wires round the markers (run 2) only moved the boundary between rout
     [ERROR DRT-1231] Pin u_match.g_entry\[0\].position_q\[2\]$_DFF_P_/SE does not have access point
     [ERROR DRT-0002] Detailed routing has not been run yet.
 
-The pin is a scan enable far from the change, on a net that the ECO did not touch. The stage script went on after the error, since a Tcl error in the Python session is only logged, and wrote a database with the changed nets unrouted. Every tool command of ``flow/eco1.py`` and ``flow/eco1_check.py`` now runs under ``catch`` and a failure stops the stage. ``signoff help closing`` (ECOs) gives the remedy seen on another block: destroy the named nets' wires as well and route again. That, with a route that holds only the clock nets, is the next step; it was not run.
+The pin is a scan enable far from the change, on a net that the ECO did not touch. The stage script went on after the error, since a Tcl error in the Python session is only logged, and wrote a database with the changed nets unrouted. Every tool command of ``flow/eco1.py`` and ``flow/eco1_check.py`` now runs under ``catch`` and a failure stops the stage. ``signoff help closing`` (ECOs) gives the remedy seen on another block: destroy the named nets' wires as well and route again. Run 6 held no net at all and met the same error at the same pin, six minutes in, and run 7, which also kept the routing stage's access points instead of clearing them, met it again. The pin's net is ``net14964``, a scan-enable branch of 37 pins at (206.3, 157.4) um, 60 um east of the new cells. Run 8 routed with no net held and that net's wire destroyed as well (``ECO_FREE_NETS``), as ``signoff help closing`` (ECOs) advises for DRT-1231, and stopped with DRT-1231 again, four minutes into its first pass. Its log lost the pin's name: the previous run's session was still ending and wrote into the same file. Each of these runs took 10 to 12 minutes to reach the error.
 
 Open
 ----
 
 - The ECO has no final database yet, so none of its sign-off figures, its ``[frozen]`` table's exceptions and its goals on cells and nets exist. ``signoff/cangas_cm_eco1.toml`` holds the configuration without them, and the before-and-after table against run 10 waits for that database.
-- The stage's route: with held signal nets it leaves new markers that its passes cannot clear, and with only clock nets held it stopped at a pin without access point (run 5). Not yet tried: the remedy for DRT-1231 above, and cells placed with room round them in the 50% dense stream-out region.
+- The stage's route: with held signal nets it leaves new markers that its passes cannot clear in the passes allowed, and with clock nets or no nets held the router stops at a pin without access point (runs 5 to 8). Not yet tried: finding which pins the router cannot reach in a run of its own and freeing their nets until it routes, more and longer held-net passes, and new cells placed with room round them in the 50% dense stream-out region.
 - Release 1.1 has not started.
 - Review draw seed 10 fails the mutants check (25 of 30), for the survivors described above.

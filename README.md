@@ -63,7 +63,7 @@ The commands need OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 
 ## Open items
 
-- Functional ECO 1 has no final database. Routed with every other net held, the stage leaves 112 to 145 new rule markers, mostly corner spacing between new wires and held ones, which the router does not judge, and its repair passes left 50 after three. Routed with only the clock nets held, the router stopped at a scan-enable pin without access point far from the change (runs/eco1.rst). Its `[frozen]` exceptions and its goals on cells and nets wait for that database. Release 1.1 has not started.
+- Functional ECO 1 has no final database. Routed with every other net held, the stage leaves 112 to 145 new rule markers, mostly corner spacing between new wires and held ones, which the router does not judge, and its repair passes left 50 after three. Routed with only the clock nets held, or none, the router stopped at a pin without access point far from the change, also with that pin's net freed (runs/eco1.rst). Its `[frozen]` exceptions and its goals on cells and nets wait for that database. Release 1.1 has not started.
 - Review draws of the ECO bench's mutants (`--seed 1` to `16`): after the bench patch's new tests, seed 10 still fails with 25 of 30 caught. Four of its survivors change no output, and the fifth shows only after byte 32,768 of a block at the reset length, about 60 s of simulation against the 40 s budget (runs/eco1.rst).
 
 - Outline: die area 58,605 um2 against at most 42,500 um2, and starting utilization 37.3% against 52% (`signoff/pending`). The history memory has no pin access when turned R90, and upright its 166.6 um length sets the height of the 2:1 core, for which the floorplan section of the specification derives the bound of 333.72 x 166.86 um and 37.3% (runs/trial1-r90.rst).
