@@ -8,9 +8,13 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_FLOW := FLOW_DIR=$(ECO_DIR)
 ECO_END_ITER ?= 8
-# Nets held while the stage routes: clock (the clock nets) or none
-ECO_HOLD ?= clock
-export ECO_END_ITER ECO_HOLD
+# Nets held while the stage routes: zone (all but the changed nets and the nets wholly inside
+# a zone of ECO_ZONE_GCELLS routing cells round them), clock (the clock nets) or none; the
+# repair passes route the nets inside ECO_REPAIR_GCELLS cells round each new marker
+ECO_HOLD ?= zone
+ECO_ZONE_GCELLS ?= 4
+ECO_REPAIR_GCELLS ?= 4
+export ECO_END_ITER ECO_HOLD ECO_ZONE_GCELLS ECO_REPAIR_GCELLS
 
 .PHONY: eco-source eco-synth eco eco-final eco-views eco-image eco-check-own eco-signoff-run eco-bench
 
@@ -51,17 +55,26 @@ $(ECO_DIR)/0_start.odb: $(FLOW_DIR)/final/cangas_cm.odb
 	@mkdir -p $(ECO_LOGS)
 	cp $< $@
 
+# The router's rule check on the start database: its markers are the stock ones
+$(ECO_DIR)/reports/0_start.drc: $(ECO_DIR)/0_start.odb flow/drc_markers.tcl
+	@mkdir -p $(ECO_DIR)/reports
+	rm -f $@
+	MARKER_DB=$< MARKER_OUT=$@ $(OPENROAD) flow/drc_markers.tcl > $(ECO_LOGS)/0_start_drc.log 2>&1
+	test -f $@
+
 $(ECO_DIR)/2_eco.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/0_start.odb $(ECO_DIR)/1_synth.v \
-  eco/eco1_registers.txt $(FLOW_DIR)/scan_chains.txt flow/eco1.py flow/eco1_netlist.py flow/hold.tcl $(BACKEND_COMMON)
-	$(ECO_FLOW) ECO_START=$(ECO_DIR)/0_start.odb ECO_SYNTH=$(ECO_DIR)/1_synth.v ECO_REGISTERS=eco/eco1_registers.txt \
+  $(ECO_DIR)/reports/0_start.drc eco/eco1_registers.txt $(FLOW_DIR)/scan_chains.txt flow/eco1.py flow/eco1_netlist.py \
+  flow/eco1_zone.py flow/hold.tcl $(BACKEND_COMMON)
+	$(ECO_FLOW) ECO_START=$(ECO_DIR)/0_start.odb ECO_START_MARKERS=$(ECO_DIR)/reports/0_start.drc \
+	  ECO_SYNTH=$(ECO_DIR)/1_synth.v ECO_REGISTERS=eco/eco1_registers.txt \
 	  ECO_CHAINS_IN=$(FLOW_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_DIR)/scan_chains.txt ECO_OUT=$(ECO_DIR)/2_eco.odb \
 	  $(OPENROAD_PYTHON) flow/eco1.py > $(ECO_LOGS)/2_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/2_eco.log; exit 1; }
 
 # The router's rule check on the stage's wires with its repair passes, and the extraction that
 # the ECO rounds read
-$(ECO_DIR)/3_eco.odb: $(ECO_DIR)/2_eco.odb $(ECO_DIR)/0_start.odb flow/eco1_check.py flow/eco1_extract.tcl \
-  flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
-	$(ECO_FLOW) ECO_START=$(ECO_DIR)/0_start.odb ECO_CHECK_IN=$(ECO_DIR)/2_eco.odb ECO_CHECK_OUT=$@ \
+$(ECO_DIR)/3_eco.odb: $(ECO_DIR)/2_eco.odb $(ECO_DIR)/reports/0_start.drc flow/eco1_check.py flow/eco1_zone.py \
+  flow/eco1_extract.tcl flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
+	$(ECO_FLOW) ECO_START_MARKERS=$(ECO_DIR)/reports/0_start.drc ECO_CHECK_IN=$(ECO_DIR)/2_eco.odb ECO_CHECK_OUT=$@ \
 	  $(OPENROAD_PYTHON) flow/eco1_check.py > $(ECO_LOGS)/3_eco_check.log 2>&1 || { tail -20 $(ECO_LOGS)/3_eco_check.log; exit 1; }
 	$(ECO_FLOW) ECO_STAGE=3_eco $(OPENROAD) flow/eco1_extract.tcl > $(ECO_LOGS)/3_eco_extract.log 2>&1
 

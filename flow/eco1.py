@@ -8,6 +8,7 @@ import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco1_netlist import BUFFER, SEQUENTIAL, TIE, Netlist  # noqa: E402
+from eco1_zone import Zone, grow_zone, read_markers, zone_nets  # noqa: E402
 
 SCAN_CELL = "SDFHx1_ASAP7_75t_L"
 PREFIX = "eco1_"
@@ -443,6 +444,71 @@ for net in block.getNets():
         rerouted.append(name)
 gone = [name for name in nets_before if block.findNet(name) is None]
 
+# A wire that crosses a new cell's pins or blockages lies where the cell now stands: the new
+# scan flops have their D, SI and SE pins on M2, and held wires over them stood as shorts in
+# ECO run 9's rule check. Such nets lose their wires too. A shape counts within the layer's
+# minimum spacing of the cell's shape.
+cell_shapes = {}
+for inst in new_insts:
+    transform = inst.getTransform()
+    boxes = list(inst.getMaster().getObstructions())
+    boxes += [box for mterm in inst.getMaster().getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    for box in boxes:
+        layer = box.getTechLayer()
+        if layer is None or layer.getType() not in ("ROUTING", "CUT"):
+            continue
+        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+        for point in corners:
+            transform.apply(point)
+        cell_shapes.setdefault(layer.getName(), []).append(
+            (min(p.x() for p in corners), min(p.y() for p in corners), max(p.x() for p in corners), max(p.y() for p in corners)))
+spacing = {name: db.getTech().findLayer(name).getSpacing() for name in cell_shapes}
+shape_bins = {}
+step = round(0.57 * block.getDbUnitsPerMicron())
+for layer, rects in cell_shapes.items():
+    for rect in rects:
+        grown = (rect[0] - spacing[layer], rect[1] - spacing[layer], rect[2] + spacing[layer], rect[3] + spacing[layer])
+        for bx in range(grown[0] // step, grown[2] // step + 1):
+            for by in range(grown[1] // step, grown[3] // step + 1):
+                shape_bins.setdefault((layer, bx, by), []).append(grown)
+
+
+def crosses_cells(wire):
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()] if via is not None else []
+                for via_box in (via.getBoxes() if via is not None else []):
+                    if via_box.getTechLayer() is not None:
+                        layers.append(via_box.getTechLayer().getName())
+            else:
+                layers = [path_shape.layer.getName()]
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            for layer in set(layers):
+                for bx in range(box[0] // step, box[2] // step + 1):
+                    for by in range(box[1] // step, box[3] // step + 1):
+                        for rect in shape_bins.get((layer, bx, by), ()):
+                            if box[0] < rect[2] and rect[0] < box[2] and box[1] < rect[3] and rect[1] < box[3]:
+                                return True
+    return False
+
+
+over_cells = []
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in rerouted or net.getWire() is None:
+        continue
+    if crosses_cells(net.getWire()):
+        odb.dbWire_destroy(net.getWire())
+        rerouted.append(net.getName())
+        over_cells.append(net.getName())
+print(f"eco: {len(over_cells)} nets whose wires crossed a new cell's pins or blockages routed again")
+
 # Nets that the router found a pin of without access point lose their wires too, so that it
 # routes them again (DRT-1231 on an untouched scan-enable net in ECO runs 5 to 7).
 for name in os.environ.get("ECO_FREE_NETS", "").split():
@@ -457,29 +523,54 @@ for name in os.environ.get("ECO_FREE_NETS", "").split():
 print(f"eco: {len(rerouted)} nets routed again, {len(gone)} nets removed")
 tcl(f"global_route -end_incremental -congestion_report_file {report_dir}/2_eco_congestion.rpt")
 
-# The router does not judge corner spacing or end-of-line keep-outs between a wire that it
-# routes and a held net: with every other net held, this stage's first runs left 112 to 145
-# new markers there, and repair passes that routed each marker's nets again with the rest
-# held made new ones beside them (145, 62, 50 in three passes). ECO_HOLD therefore holds only
-# the clock nets (clock), so that the tree keeps its wires, or no net (none). Both stopped in
-# the router's first pass at a pin without access point far from the change (DRT-1231, runs
-# 5 to 8). The router stops after a set number of iterations, and the rule check's repair
-# passes take what is left.
-tcl("set ::eco_routed {}")
-for name in rerouted:
-    tcl(f"lappend ::eco_routed {{{name}}}")
-tcl("set ::eco_sorted [lsort $::eco_routed]\n"
-    "set held_nets {}\n"
-    "foreach net [[ord::get_db_block] getNets] {\n"
-    "  if {$::env(ECO_HOLD) eq {clock} && [$net getSigType] eq {CLOCK}\n"
-    "      && [lsearch -exact -sorted $::eco_sorted [$net getName]] < 0} {\n"
-    "    lappend held_nets $net\n"
-    "  }\n"
+# HELD NETS
+# ECO_HOLD is zone (the changed nets and the nets wholly inside a zone round them are routed,
+# every other net held, see eco1_zone.py), clock (only the clock nets held) or none. With every
+# other net held, the router left 21 violations (13 shorts) in the changed nets' dense region
+# and the rule check 112 markers between routed and held nets (ECO run 1); with only the clock
+# nets held, or none, it routed every net of the block again and stopped at a pin without
+# access point far from the change (DRT-1231, ECO runs 5 to 8). A net named by a marker of the
+# start database is held in the zone mode, so that the router leaves the start's own markers
+# where they stand, and so is every clock net that the edit did not change. ECO_HOLD_NETS
+# names further nets to hold.
+hold_mode = os.environ["ECO_HOLD"]
+zone_grow = int(os.environ.get("ECO_ZONE_GCELLS", "4"))
+kept_out = set(os.environ.get("ECO_HOLD_NETS", "").split())
+free = set(rerouted)
+neighbours = []
+if hold_mode == "zone":
+    stock_nets = {name for marker in read_markers(os.environ["ECO_START_MARKERS"]) for name in marker[3]}
+    zone = Zone(block)
+    for name in rerouted:
+        grow_zone(zone, block.findNet(name), zone_grow)
+    neighbours = [name for name in zone_nets(block, zone, stock_nets, kept_out) if name not in free]
+    free.update(neighbours)
+    print(f"eco: zone of {len(zone.bins)} routing cells ({zone_grow} round the changed nets' guides), "
+          f"{len(neighbours)} nets in it routed with the changed ones, "
+          f"{len(stock_nets)} nets of the start's markers held")
+elif hold_mode not in ("clock", "none"):
+    fail(f"ECO_HOLD {hold_mode}: zone, clock or none")
+held_list = os.path.join(flow_dir, "2_eco_held.nets")
+with open(held_list, "w") as stream:
+    for net in block.getNets():
+        name = net.getName()
+        if net.isSpecial() or name in free:
+            continue
+        if hold_mode == "zone" or name in kept_out or (hold_mode == "clock" and net.getSigType() == "CLOCK"):
+            stream.write(name + "\n")
+tcl("set held_nets {}\n"
+    f"set stream [open {held_list}]\n"
+    "foreach name [split [read $stream] \"\\n\"] {\n"
+    "  if {$name eq {}} { continue }\n"
+    "  set net [[ord::get_db_block] findNet $name]\n"
+    "  if {$net eq {NULL}} { error \"no net $name to hold\" }\n"
+    "  lappend held_nets $net\n"
     "}\n"
+    "close $stream\n"
     "set ::eco_held [hold_nets $held_nets]")
 # The routing stage's access points stand when no net is held: cleared, the router found none
 # for a scan-enable pin far from the change (DRT-1231, runs 5 and 6).
-if os.environ["ECO_HOLD"] != "none":
+if hold_mode != "none":
     tcl("clear_access_points")
 tcl("set_thread_count $::env(ROUTE_THREADS)")
 tcl(f"detailed_route -output_drc {report_dir}/2_eco_route_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1")
@@ -507,3 +598,5 @@ with open(os.path.join(report_dir, "2_eco_changes.txt"), "w") as stream:
     stream.write(f"scan chain {chain['header'][1]} ahead of {behind}, length {len(chain['flops'])}\n")
     stream.write(f"nets routed again {len(rerouted)}\n")
     stream.writelines(f"  routed {name}\n" for name in rerouted)
+    stream.write(f"zone nets routed again {len(neighbours)}\n")
+    stream.writelines(f"  zone {name}\n" for name in sorted(neighbours))

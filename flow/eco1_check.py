@@ -1,5 +1,5 @@
+import json
 import os
-import re
 import shutil
 import subprocess
 import sys
@@ -7,18 +7,23 @@ import time
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco1_zone import Zone, grow_zone, net_boxes, read_markers, zone_nets  # noqa: E402
+
 # RULE CHECK OF THE ECO'S WIRES
-# A marker that the start database did not have is new. Its nets lose their wires and are
-# routed again in a session of their own, with only the clock nets held as in the stage and
-# the router stopped after a set number of iterations, and the check runs again. With every
-# signal net held as well, each pass left about four fifths of the markers before it (ECO run
-# 4: 145, 62, 50), nearly all corner spacing against a held net, which the router does not
-# judge.
+# A marker that the start database did not have is new. A repair pass routes again, in a
+# session of its own, the nets that lie wholly inside a zone round the new markers (their
+# nets among them, where they lie in it), with every other net held as in the stage (see
+# eco1_zone.py); a held net that a marker names gets a blockage over the marker's box while
+# the pass runs, so that the router keeps its wires from that spot, which it cannot judge
+# against a held net. A net that a new marker names again after a pass loses its wire in the
+# next, and the check runs again after each pass. With the marker nets' wires taken
+# away and every other signal net held, each pass left about four fifths of the markers
+# before it (ECO run 4: 145, 62, 50), nearly all corner spacing against a held net.
 
 flow_dir = os.environ["FLOW_DIR"]
 report_dir = os.path.join(flow_dir, "reports")
 script_dir = os.path.dirname(os.path.abspath(__file__))
-start_db = os.environ["ECO_START"]
 stage_in = os.environ["ECO_CHECK_IN"]
 stage_out = os.environ["ECO_CHECK_OUT"]
 threads = os.environ.get("FLOW_THREADS", "4")
@@ -39,41 +44,13 @@ def openroad(script, log, **settings):
         fail(f"{script} failed, see {log}")
 
 
-# A marker is its rule, its layer and its box, with the nets that it names.
-MARKER_BOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
-
-
-def read_markers(path):
-    if not os.path.exists(path):
-        fail(f"the rule check wrote no report ({path})")
-    markers = []
-    rule = None
-    nets = []
-    with open(path) as stream:
-        for line in stream:
-            line = line.strip()
-            if line.startswith("violation type:"):
-                rule = line.split(":", 1)[1].strip()
-                nets = []
-            elif line.startswith("srcs:"):
-                nets = [source.split(":", 1)[1] for source in line.split()[1:] if source.startswith("net:")]
-            elif line.startswith("bbox"):
-                match = MARKER_BOX.search(line)
-                if match is None or rule is None:
-                    fail(f"{path}: cannot read '{line}'")
-                box = tuple(float(value) for value in match.groups()[:4])
-                markers.append((rule, match.group(5), box, tuple(nets)))
-                rule = None
-    return markers
-
-
 def check(odb_path, report):
     openroad(os.path.join(script_dir, "drc_markers.tcl"), report + ".log", MARKER_DB=odb_path, MARKER_OUT=report)
     return read_markers(report)
 
 
 # REPAIR SESSION
-def repair(odb_in, odb_out, names):
+def repair(odb_in, odb_out, markers, destroyed, stock_nets):
     import openroad
 
     # The technology must outlive the design, or the session crashes.
@@ -89,47 +66,84 @@ def repair(odb_in, odb_out, names):
     tcl(f"source {script_dir}/hold.tcl")
     tcl(f"read_db {odb_in}")
     block = design.getBlock()
-    routed = set()
-    for name in names:
+    dbu = block.getDbUnitsPerMicron()
+    grow = int(os.environ.get("ECO_REPAIR_GCELLS", "4"))
+    zone = Zone(block)
+    for rule, layer, box, nets in markers:
+        zone.add(*(round(value * dbu) for value in box), grow)
+    marker_nets = sorted({name for marker in markers for name in marker[3]})
+    free = set()
+    for name in marker_nets:
         net = block.findNet(name)
         if net is None:
             fail(f"no net {name}")
-        if not net.isSpecial() and net.getWire() is not None:
+        if net.isSpecial():
+            continue
+        if name in destroyed:
+            grow_zone(zone, net, 0)
+        if all(zone.holds(*box) for box in net_boxes(net)):
+            free.add(name)
+    free.update(zone_nets(block, zone, stock_nets, set()))
+    for name in sorted(free & destroyed):
+        net = block.findNet(name)
+        if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
-            routed.add(name)
-    print(f"{len(routed)} nets routed again")
-    tcl("set ::repair_names {}")
-    for name in sorted(routed):
-        tcl(f"lappend ::repair_names {{{name}}}")
-    tcl("set ::repair_names [lsort $::repair_names]\n"
-        "set held_nets {}\n"
-        "foreach net [[ord::get_db_block] getNets] {\n"
-        "  if {[$net getSigType] eq {CLOCK} && [lsearch -exact -sorted $::repair_names [$net getName]] < 0} {\n"
-        "    lappend held_nets $net\n"
-        "  }\n"
-        "}")
+    # Blockages over the markers that name a held net
+    blockages = []
+    for rule, layer, box, nets in markers:
+        if all(name in free for name in nets):
+            continue
+        tech_layer = block.getDataBase().getTech().findLayer(layer)
+        if tech_layer is None or tech_layer.getType() != "ROUTING":
+            continue
+        margin = round(0.01 * dbu)
+        x1, y1, x2, y2 = (round(value * dbu) for value in box)
+        blockages.append(odb.dbObstruction_create(block, tech_layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+    print(f"{len(free)} nets routed again ({len(free & destroyed)} without their wires), "
+          f"{len(blockages)} blockages over markers that name a held net")
+    held_list = odb_out + ".held"
+    with open(held_list, "w") as stream:
+        for net in block.getNets():
+            if not net.isSpecial() and net.getName() not in free:
+                stream.write(net.getName() + "\n")
+    tcl("set held_nets {}\n"
+        f"set stream [open {held_list}]\n"
+        "foreach name [split [read $stream] \"\\n\"] {\n"
+        "  if {$name eq {}} { continue }\n"
+        "  lappend held_nets [[ord::get_db_block] findNet $name]\n"
+        "}\n"
+        "close $stream")
     tcl("set held [hold_nets $held_nets]")
     tcl("clear_access_points")
     tcl("set_thread_count $::env(ROUTE_THREADS)")
     tcl(f"detailed_route -output_drc {odb_out}.route_drc.rpt -droute_end_iter $::env(ECO_END_ITER) -verbose 1")
     tcl('puts "router violations [detailed_route_num_drvs]"')
     tcl("release_nets $held")
+    for blockage in blockages:
+        odb.dbObstruction_destroy(blockage)
+    os.remove(held_list)
     tcl('if {![design_is_routed]} { error "unrouted nets remain" }')
     design.writeDb(odb_out)
 
 
 if "ECO_REPAIR_IN" in os.environ:
-    with open(os.environ["ECO_REPAIR_NETS"]) as stream:
-        repair(os.environ["ECO_REPAIR_IN"], os.environ["ECO_REPAIR_OUT"], stream.read().split())
+    with open(os.environ["ECO_REPAIR_MARKERS"]) as stream:
+        task = json.load(stream)
+    repair(os.environ["ECO_REPAIR_IN"], os.environ["ECO_REPAIR_OUT"],
+           [(rule, layer, tuple(box), tuple(nets)) for rule, layer, box, nets in task["markers"]],
+           set(task["destroyed"]), set(task["stock_nets"]))
     sys.exit(0)
 
 
 # The start database's own markers are the stock ones, and only markers that it lacks are new.
 started = time.time()
-start_markers = {marker[:3] for marker in check(start_db, os.path.join(report_dir, "2_eco_start.drc"))}
+start_list = read_markers(os.environ["ECO_START_MARKERS"])
+start_markers = {marker[:3] for marker in start_list}
+stock_nets = sorted({name for marker in start_list for name in marker[3]})
 print(f"eco check: {len(start_markers)} markers on the start database")
 
 current = stage_in
+previous = set()
 for number in range(1, passes + 2):
     markers = check(current, os.path.join(report_dir, f"2_eco_check{number}.drc"))
     new = [marker for marker in markers if marker[:3] not in start_markers]
@@ -138,21 +152,28 @@ for number in range(1, passes + 2):
         print(f"  {rule} {layer} ({box[0]:.3f}, {box[1]:.3f}): {', '.join(nets)}")
     if not new or number > passes:
         break
-    names = sorted({name for marker in new for name in marker[3]})
-    net_list = os.path.join(flow_dir, f"2_eco_repair{number}.nets")
-    with open(net_list, "w") as stream:
-        stream.write("\n".join(names) + "\n")
+    # A net that a new marker names after a pass that routed it again loses its wire
+    destroyed = sorted({name for marker in new for name in marker[3] if name in previous})
+    previous = {name for marker in new for name in marker[3]}
+    task_file = os.path.join(flow_dir, f"2_eco_repair{number}.json")
+    with open(task_file, "w") as stream:
+        json.dump({"markers": new, "destroyed": destroyed, "stock_nets": stock_nets}, stream, indent=0)
     repaired = os.path.join(flow_dir, f"2_eco_repair{number}.odb")
     log = os.path.join(report_dir, f"2_eco_repair{number}.log")
-    environment = dict(os.environ, ECO_REPAIR_IN=current, ECO_REPAIR_OUT=repaired, ECO_REPAIR_NETS=net_list)
+    environment = dict(os.environ, ECO_REPAIR_IN=current, ECO_REPAIR_OUT=repaired, ECO_REPAIR_MARKERS=task_file)
     with open(log, "w") as stream:
         result = subprocess.run(["openroad", "-python", "-exit", "-threads", threads, os.path.abspath(__file__)],
                                 env=environment, stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.exists(repaired):
         fail(f"repair pass {number} failed, see {log}")
     with open(log) as stream:
-        violations = [line.strip() for line in stream if line.startswith("router violations")]
-    print(f"eco repair {number}: {len(names)} nets routed again ({violations[-1] if violations else 'no router line'})")
+        lines = [line.strip() for line in stream]
+    routed = [line for line in lines if "nets routed again" in line]
+    violations = [line for line in lines if line.startswith("router violations")]
+    print(f"eco repair {number}: {routed[-1] if routed else 'no count line'} "
+          f"({violations[-1] if violations else 'no router line'})")
+    if not routed or not violations:
+        fail(f"repair pass {number} wrote no count or router line, see {log}")
     if current != stage_in:
         os.remove(current)
     current = repaired
