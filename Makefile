@@ -25,7 +25,7 @@ bench:
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-test
 	$(MAKE) --no-print-directory eco-proof
 	$(MAKE) --no-print-directory eco-proof-fault
 

@@ -16,7 +16,7 @@ ECO_ZONE_GCELLS ?= 4
 ECO_REPAIR_GCELLS ?= 4
 export ECO_END_ITER ECO_HOLD ECO_ZONE_GCELLS ECO_REPAIR_GCELLS
 
-.PHONY: eco-source eco-synth eco eco-final eco-views eco-image eco-check-own eco-signoff-run eco-bench
+.PHONY: eco-source eco-synth eco eco-final eco-views eco-image eco-check-own eco-signoff-run eco-bench eco-test eco-copy-views
 
 # PATCHED COPY
 # The copy is patched in a scratch folder, and a file replaces its older copy only where its
@@ -105,6 +105,10 @@ eco-views: $(ECO_VIEWS)/cangas_cm.lef $(ECO_VIEWS)/cangas_cm_slow.lib $(ECO_VIEW
   $(ECO_VIEWS)/cangas_cm_port_timing.rpt
 eco-image: $(ECO_DIR)/final/layout.png
 
+# The hand-off's committed views are the ECO's
+eco-copy-views: eco-views
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
+
 $(ECO_VIEWS)/cangas_cm_slow.lib $(ECO_VIEWS)/cangas_cm.lef $(ECO_VIEWS)/cangas_cm.sdc \
   $(ECO_VIEWS)/cangas_cm_pins.csv &: $(ECO_VIEW_INPUTS)
 	$(ECO_FLOW) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(ECO_LOGS)/9_views_slow.log 2>&1
@@ -147,6 +151,10 @@ ECO_CONFIG := signoff/cangas_cm_eco1.toml
 
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+# CI: the ECO's RTL checks with its coverage and mutants, on the patched copy
+eco-test: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_ci
 
 eco-signoff-run: eco-source
 	signoff run $(ECO_CONFIG) --out build/signoff/cangas_cm_eco1

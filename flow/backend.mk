@@ -115,12 +115,13 @@ $(FLOW_DIR)/views/cangas_cm_port_timing.rpt: $(FLOW_DIR)/final/cangas_cm.odb scr
 	mv $@.part $@
 
 # COMMITTED VIEWS
-# views/ keeps the text views that the card takes as they are. copy-views refreshes them from a
+# views/frozen/ keeps the frozen design's text views as the card took them (run 10), and views/
+# the hand-off's, the ECO's (eco-copy-views). copy-views refreshes the frozen design's from a
 # build, and signoff's rebuilt check then holds them to what make views writes on every later build.
 COMMITTED_VIEWS := cangas_cm.lef cangas_cm_slow.lib cangas_cm_fast.lib cangas_cm_pins.csv cangas_cm_clock_layers.rpt
 
 copy-views: views
-	cp $(addprefix $(FLOW_DIR)/views/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(FLOW_DIR)/views/,$(COMMITTED_VIEWS)) views/frozen/
 
 # LAYOUT PICTURE
 image: $(FLOW_DIR)/final/layout.png

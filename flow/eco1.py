@@ -411,6 +411,39 @@ with open(chains_out, "w") as stream:
         stream.write("\n".join(entry["flops"]) + "\nend\n")
 print(f"eco: {len(order)} flops stitched into chain {chain['header'][1]} ahead of {behind}")
 
+# BUFFERING
+# The cones come without the synthesis buffers, as the frozen flow's floorplan removes them and
+# its placement buffers the nets again (repair_design), and a new gate then drove up to 33
+# loads at 332 ps of slew (ECO run 9's first round). repair_design buffers here the nets that
+# new cells drive, with every other net untouchable while it runs, so that the new buffers are
+# placed and routed with the change; its only drivers are then new cells, and an unchanged
+# cell is at most a load that a buffer takes over (with unchanged cells untouchable as well,
+# it stopped at RSZ-3006 on such a net). Like the routing stage, it aims 20% under the slew
+# limit and uses no SLVT.
+touchable = set()
+for inst in new_insts:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and iterm.isOutputSignal() and not net.isSpecial() \
+                and net.getSigType() not in ("POWER", "GROUND", "CLOCK"):
+            touchable.add(net.getName())
+untouchable = [net for net in block.getNets() if net.getName() not in touchable and not net.isDoNotTouch()]
+for item in untouchable:
+    item.setDoNotTouch(True)
+names_before = {inst.getName() for inst in block.getInsts()}
+tcl("bar_cells")
+tcl("set_dont_use *_ASAP7_75t_SL")
+tcl("estimate_parasitics -placement")
+tcl("repair_design -slew_margin 20")
+for item in untouchable:
+    item.setDoNotTouch(False)
+buffers = [inst for inst in block.getInsts() if inst.getName() not in names_before]
+for inst in buffers:
+    new_insts.append(inst)
+    new_names.add(inst.getName())
+    position[inst.getName()] = center(inst)
+print(f"eco: repair_design added {len(buffers)} buffers on the new cells' nets")
+
 # LEGALIZATION
 # Unchanged cells are locked, so that only the new cells move.
 locked = []

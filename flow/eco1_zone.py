@@ -20,11 +20,12 @@ def fail(message):
 
 
 # A marker of the router's rule check is its rule, its layer and its box (um), with the nets
-# that it names.
+# that it names and its other sources (cells, pins).
 def read_markers(path):
     markers = []
     rule = None
     nets = []
+    others = []
     try:
         stream = open(path)
     except OSError:
@@ -35,14 +36,16 @@ def read_markers(path):
             if line.startswith("violation type:"):
                 rule = line.split(":", 1)[1].strip()
                 nets = []
+                others = []
             elif line.startswith("srcs:"):
                 nets = [source.split(":", 1)[1] for source in line.split()[1:] if source.startswith("net:")]
+                others = [source for source in line.split()[1:] if not source.startswith("net:")]
             elif line.startswith("bbox"):
                 match = MARKER_BOX.search(line)
                 if match is None or rule is None:
                     fail(f"{path}: cannot read '{line}'")
                 box = tuple(float(value) for value in match.groups()[:4])
-                markers.append((rule, match.group(5), box, tuple(nets)))
+                markers.append((rule, match.group(5), box, tuple(nets), tuple(others)))
                 rule = None
     return markers
 

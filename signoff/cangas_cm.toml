@@ -119,21 +119,21 @@ needs = ["build/flow/4_place.odb", "build/flow/3_scan.odb", "build/flow/scan_cha
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/cangas_cm.lef"
+committed = "views/frozen/cangas_cm.lef"
 built = "build/flow/views/cangas_cm.lef"
 
 [[rebuilt]]
-committed = "views/cangas_cm_slow.lib"
+committed = "views/frozen/cangas_cm_slow.lib"
 built = "build/flow/views/cangas_cm_slow.lib"
 
 [[rebuilt]]
-committed = "views/cangas_cm_fast.lib"
+committed = "views/frozen/cangas_cm_fast.lib"
 built = "build/flow/views/cangas_cm_fast.lib"
 
 [[rebuilt]]
-committed = "views/cangas_cm_pins.csv"
+committed = "views/frozen/cangas_cm_pins.csv"
 built = "build/flow/views/cangas_cm_pins.csv"
 
 [[rebuilt]]
-committed = "views/cangas_cm_clock_layers.rpt"
+committed = "views/frozen/cangas_cm_clock_layers.rpt"
 built = "build/flow/views/cangas_cm_clock_layers.rpt"

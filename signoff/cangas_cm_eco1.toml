@@ -7,6 +7,13 @@ synth = "build/eco1/1_synth.v"
 odb = "build/eco1/final/cangas_cm.odb"
 gds = "build/eco1/final/cangas_cm.gds"
 
+# FROZEN FROM RUN 10
+# The ECO starts from run 10's final database, which make builds from the frozen design's
+# committed files, and keeps its ports, pins, pin order, outline, placement and clock tree.
+[frozen]
+start = "build/flow/final/cangas_cm.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
 # MODES
 [[mode]]
 name = "func"
