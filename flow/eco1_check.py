@@ -28,6 +28,11 @@ stage_in = os.environ["ECO_CHECK_IN"]
 stage_out = os.environ["ECO_CHECK_OUT"]
 threads = os.environ.get("FLOW_THREADS", "4")
 passes = int(os.environ.get("ECO_CHECK_PASSES", "8"))
+# Passes after the first ECO_CHECK_PASSES route inside a zone twice as wide, and route every
+# net that a marker names, clock nets and long nets too, with the nets wholly inside its extent
+# (ECO run 11: a corner spacing between a long net and a clock leaf stood or moved through
+# eight passes, both nets held but in the passes that took the long net's wire away)
+wide_passes = int(os.environ.get("ECO_CHECK_WIDE_PASSES", "4"))
 
 
 def fail(message):
@@ -50,7 +55,7 @@ def check(odb_path, report):
 
 
 # REPAIR SESSION
-def repair(odb_in, odb_out, markers, destroyed, stock_nets):
+def repair(odb_in, odb_out, markers, destroyed, stock_nets, grow, wide):
     import openroad
 
     # The technology must outlive the design, or the session crashes.
@@ -67,7 +72,6 @@ def repair(odb_in, odb_out, markers, destroyed, stock_nets):
     tcl(f"read_db {odb_in}")
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
-    grow = int(os.environ.get("ECO_REPAIR_GCELLS", "4"))
     zone = Zone(block)
     for rule, layer, box, nets in markers:
         zone.add(*(round(value * dbu) for value in box), grow)
@@ -79,7 +83,7 @@ def repair(odb_in, odb_out, markers, destroyed, stock_nets):
             fail(f"no net {name}")
         if net.isSpecial():
             continue
-        if name in destroyed:
+        if name in destroyed or wide:
             grow_zone(zone, net, 0)
         if all(zone.holds(*box) for box in net_boxes(net)):
             free.add(name)
@@ -131,7 +135,8 @@ if "ECO_REPAIR_IN" in os.environ:
         task = json.load(stream)
     repair(os.environ["ECO_REPAIR_IN"], os.environ["ECO_REPAIR_OUT"],
            [(marker[0], marker[1], tuple(marker[2]), tuple(marker[3])) for marker in task["markers"]],
-           set(task["destroyed"]), set(task["stock_nets"]))
+           set(task["destroyed"]), set(task["stock_nets"]),
+           task.get("grow", int(os.environ.get("ECO_REPAIR_GCELLS", "4"))), task.get("wide", False))
     sys.exit(0)
 
 
@@ -143,7 +148,7 @@ stock_nets = sorted({name for marker in start_list for name in marker[3]})
 # A marker that names one net and nothing else is a gap between two shapes of that net, mostly
 # where a wire meets its pin: the routing stage leaves hundreds of them (run 10's final
 # database holds 470 end-of-line keep-outs and 128 metal spacings so), and rerouting the net
-# puts the same access via at the same pin again (ECO run 10: one net's gap stood through three
+# puts the same access via at the same pin again (ECO run 11: one net's gap stood through three
 # passes, its wire taken away in two). A new marker of that kind, of a rule that the start's
 # own such markers have, stands after the passes and is listed; any other stops the stage.
 same_net_rules = {marker[0] for marker in start_list if len(marker[3]) == 1 and not marker[4]}
@@ -157,20 +162,37 @@ print(f"eco check: {len(start_markers)} markers on the start database")
 
 current = stage_in
 previous = set()
-for number in range(1, passes + 2):
-    markers = check(current, os.path.join(report_dir, f"2_eco_check{number}.drc"))
+first = 1
+# ECO_CHECK_RESUME=N goes on from pass N's repaired database and check N+1's report, as the
+# stage would, to finish a check that an earlier version of this script stopped after pass N.
+if os.environ.get("ECO_CHECK_RESUME"):
+    first = int(os.environ["ECO_CHECK_RESUME"]) + 1
+    current = os.path.join(flow_dir, f"2_eco_repair{first - 1}.odb")
+    earlier = read_markers(os.path.join(report_dir, f"2_eco_check{first - 1}.drc"))
+    previous = {name for marker in earlier if marker[:3] not in start_markers for name in marker[3]}
+    print(f"eco check: resumed after repair pass {first - 1}")
+base_grow = int(os.environ.get("ECO_REPAIR_GCELLS", "4"))
+for number in range(first, passes + wide_passes + 2):
+    report = os.path.join(report_dir, f"2_eco_check{number}.drc")
+    if number == first and first > 1:
+        markers = read_markers(report)
+    else:
+        markers = check(current, report)
     new = [marker for marker in markers if marker[:3] not in start_markers]
     print(f"eco check {number}: {len(markers)} markers, {len(new)} new")
     for rule, layer, box, nets, others in new:
         print(f"  {rule} {layer} ({box[0]:.3f}, {box[1]:.3f}): {', '.join(nets)}")
-    if not new or number > passes:
+    if not new or all(same_net(marker) for marker in new) and number > passes \
+            or number > passes + wide_passes:
         break
     # A net that a new marker names after a pass that routed it again loses its wire
     destroyed = sorted({name for marker in new for name in marker[3] if name in previous})
     previous = {name for marker in new for name in marker[3]}
     task_file = os.path.join(flow_dir, f"2_eco_repair{number}.json")
     with open(task_file, "w") as stream:
-        json.dump({"markers": new, "destroyed": destroyed, "stock_nets": stock_nets}, stream, indent=0)
+        json.dump({"markers": new, "destroyed": destroyed, "stock_nets": stock_nets,
+                   "grow": base_grow if number <= passes else 2 * base_grow, "wide": number > passes},
+                  stream, indent=0)
     repaired = os.path.join(flow_dir, f"2_eco_repair{number}.odb")
     log = os.path.join(report_dir, f"2_eco_repair{number}.log")
     environment = dict(os.environ, ECO_REPAIR_IN=current, ECO_REPAIR_OUT=repaired, ECO_REPAIR_MARKERS=task_file)
@@ -192,7 +214,7 @@ for number in range(1, passes + 2):
     current = repaired
 left = [marker for marker in new if not same_net(marker)]
 if left:
-    fail(f"{len(left)} new markers that name two nets or a cell remain after {passes} repair passes")
+    fail(f"{len(left)} new markers that name two nets or a cell remain after {passes + wide_passes} repair passes")
 for rule, layer, box, nets, others in new:
     print(f"eco check: stands, a gap within one net as in the start: {rule} {layer} ({box[0]:.3f}, {box[1]:.3f}) {nets[0]}")
 shutil.copyfile(current, stage_out)

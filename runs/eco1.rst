@@ -1,7 +1,7 @@
 Functional ECO 1: the block sequence number
 ===========================================
 
-Release 1.1 adds ``block_seq`` to status beat 0, bits 31:16 (Cangas-CM engine specification, section Output packets). The frozen design's RTL, bench and database scripts stay as they are, and the change is made as an ECO on run 10's final database: the RTL and bench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy in ``build/eco1/src``, and the stage scripts are ``flow/eco1.py`` (netlist, places, clock leaves, scan, route), ``flow/eco1_check.py`` (rule check and repair passes) and ``flow/eco1_extract.tcl``, followed by the flow's own ECO rounds, final stage and views (``eco/eco1.mk``). This record covers the runs of this session. The ECO did not reach its final database in them, so there is no sign-off run of the ECO yet.
+Release 1.1 adds ``block_seq`` to status beat 0, bits 31:16 (Cangas-CM engine specification, section Output packets). The frozen design's RTL, bench and database scripts stay as they are, and the change is made as an ECO on run 10's final database: the RTL and bench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy in ``build/eco1/src``, and the stage scripts are ``flow/eco1.py`` (netlist, places, clock leaves, scan, route), ``flow/eco1_check.py`` (rule check and repair passes) and ``flow/eco1_extract.tcl``, followed by the flow's own ECO rounds, final stage and views (``eco/eco1.mk``). ECO runs 1 to 8 did not reach a final database. ECO run 11, by ``make`` from commit 9154f3b with the rule check's last passes from the script of the next commit (see Routing), is the first that did, and it is the hand-off of release 1.1 (section ECO run 11).
 
 Change and verification
 -----------------------
@@ -28,7 +28,16 @@ Synthesis of the patched RTL (``build/eco1/1_synth.v``) gave 42,368 cells agains
     eco: legalization moved the new cells 0.9 um on average, 2.8 um at most
     eco: 585 nets routed again, 208 nets removed
 
-The cones of the 48 registers in the patched netlist hold 374 cells once the synthesis buffers are left out (76 NAND2x1, 49 OA21x2, 49 AO21x1, 48 INVx1 and others), and the sweep removed 208 cells of the old cones that fed nothing else (41 AO21x1, 27 NAND2x1, 22 AND2x2 and others). The new flops are SDFHx1, each on the clock leaf of its nearest flop on the same clock root, four to a leaf (``clknet_leaf_74``, ``80``, ``81`` and ``82_clk_core``), and they join chain 2 (558 to 574 flops) ahead of its flop nearest to them. Legalization with every other cell locked moved no unchanged cell.
+(runs 1 to 9). From run 11 the stage also buffers the nets that the new cells drive and routes the nets whose wires cross the new cells (section Routing):
+
+::
+
+    eco: repair_design added 13 buffers on the new cells' nets
+    eco: legalization moved the new cells 0.9 um on average, 2.8 um at most
+    eco: 30 nets whose wires crossed a new cell's pins or blockages routed again
+    eco: 628 nets routed again, 208 nets removed
+
+The cones of the 48 registers in the patched netlist hold 374 cells once the synthesis buffers are left out (76 NAND2x1, 49 OA21x2, 49 AO21x1, 48 INVx1 and others), and the sweep removed 208 cells of the old cones that fed nothing else (41 AO21x1, 27 NAND2x1, 22 AND2x2 and others). The new flops are SDFHx1, each on the clock leaf of its nearest flop on the same clock root, four to a leaf (``clknet_leaf_74``, ``80``, ``81`` and ``82_clk_core``), and they join chain 2 (558 to 574 flops) ahead of its flop nearest to them. Legalization with every other cell locked moved no unchanged cell. The cones come without the synthesis buffers, since the frozen flow's floorplan removes those and its placement buffers the nets again; run 9's first ECO round then found 356 slew misses, a new NAND2x1 driving 33 loads at 332 ps. From run 11, ``repair_design`` runs in the stage on the nets that new cells drive, with every other net untouchable, and added 13 buffers and resized 9 new cells. Nets that an unchanged cell drives, such as the core reset synchronizer's output, which now feeds new cells directly, are left to the ECO rounds (run 11's first round: 189 slew misses on data pins before it, 13 buffers in 7 nets).
 
 Routing
 -------
@@ -59,6 +68,31 @@ Freeing the wires round the markers (run 2) only moved the boundary between rout
     [ERROR DRT-0002] Detailed routing has not been run yet.
 
 The pin is a scan enable far from the change, on a net that the ECO did not touch. The stage script went on after the error, since a Tcl error in the Python session is only logged, and wrote a database with the changed nets unrouted. Every tool command of ``flow/eco1.py`` and ``flow/eco1_check.py`` now runs under ``catch`` and a failure stops the stage. ``signoff help closing`` (ECOs) gives the remedy seen on another block: destroy the named nets' wires as well and route again. Run 6 held no net at all and met the same error at the same pin, six minutes in, and run 7, which also kept the routing stage's access points instead of clearing them, met it again. The pin's net is ``net14964``, a scan-enable branch of 37 pins at (206.3, 157.4) um, 60 um east of the new cells. Run 8 routed with no net held and that net's wire destroyed as well (``ECO_FREE_NETS``), as ``signoff help closing`` (ECOs) advises for DRT-1231, and stopped with DRT-1231 again, four minutes into its first pass. Its log lost the pin's name: the previous run's session was still ending and wrote into the same file. Each of these runs took 10 to 12 minutes to reach the error.
+
+Routing in a zone (ECO runs 9 to 11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs 5 to 8 took as long as the routing stage's first pass to reach their error: with nets unheld, the router routes every regular net of the block again, and it then needs an access point for every pin. Run 9 therefore routes the changed nets together with the nets that lie wholly inside a zone of four routing cells (2.3 um) round the changed nets' guides (``flow/eco1_zone.py``), and holds every other net, every clock net that the edit did not change and every net named by a marker of the start database (231). The router can then move the neighbours in the dense region and judges every rule between them. The start's own router check is a make step of its own (``build/eco1/reports/0_start.drc``, 674 markers). The repair passes of ``flow/eco1_check.py`` route, in a session of their own, the nets wholly inside four routing cells round each new marker, with their wires kept, and put a blockage over each marker that names a held net while the pass runs; a net that a new marker names again after a pass loses its wire in the next.
+
+========= ========================================================== ======================================== =========================================================
+ECO run   Stage (``flow/eco1.py``)                                    Rule check (start: 674 markers)          Outcome
+========= ========================================================== ======================================== =========================================================
+9         585 changed nets and 4,065 zone nets routed, 47,077 held;  new markers 45, 41, 10, 8, 1, 0 over     reached the database with no new marker in 44 min; its
+          router violations 923, 278, 245, 28, 0 in four iterations, five passes; check 1's four shorts were   first ECO round found 356 slew misses on the unbuffered
+          3.5 min; stage 8 min                                       held M2 wires over the new flops' M2 pins cones (run 11 buffers them in the stage); not carried on
+10        as run 9, with the 30 nets whose wires cross a new cell's  not run                                  a trial of the crossing-net step (6 threads); router
+          pins or blockages routed again                                                                      violations 0
+11        by ``make``: the 13 buffers of ``repair_design`` placed     new markers 46, 38, 24, 12, 13, 8, 7, 9, passes 1 to 8 by commit 9154f3b's script, which then
+          with the cones, 628 changed nets, 30 crossing nets and      7 over eight passes round the markers;   stopped on two markers between nets; passes 9 and 10 by
+          4,365 zone nets routed, 46,747 held; router violations 918, pass 9 with a zone of eight cells and     the next commit's script (``ECO_CHECK_RESUME=8``, from
+          214, 223, 9, 0; stage 10 min                               every marker net routed: 5 new            pass 8's database and check 9's report)
+========= ========================================================== ======================================== =========================================================
+
+Run 9's check found shorts between held M2 wires and the new scan flops: SDFHx1 has its D, SI and SE pins on M2, and the held wires crossed the places where legalization put the new cells. From run 10 the nets whose wires (with the layer's minimum spacing) cross a new cell's pin or blockage shapes lose their wires and are routed with the change (30 nets).
+
+In run 11 the passes cleared the markers between nets down to two that moved or stood through the last passes: a corner spacing on M2 between the long net ``net19447`` and the clock leaf ``clknet_leaf_16_clk_core``, both held save in the passes that took the long net's wire away, and one on M3 between ``_02367_`` and ``_20853_``. Commit 9154f3b's script stopped there (7 new markers after eight passes). The passes after the eighth now use a zone of eight routing cells and route every net that a marker names, clock nets and long nets too, with the nets wholly inside its extent; pass 9 routed 815 nets and left five markers, all in one net. Those are a gap of 8 nm on M2 between two shapes of ``eco1_n322`` at (155.291, 147.600) um, where its wire meets its pin, and stood in every check of the run, with the net's wire taken away in two passes: the router puts the same access via at the same pin each time. The start database holds 598 such one-net markers of the same rules (470 end-of-line keep-outs and 128 metal spacings), which the routing stage left, so a new marker that names one net and nothing else, of a rule that the start's own such markers have, stands after the passes and is listed in the log; any other new marker stops the stage. The committed script, run from the stage's start, takes the same decisions as commit 9154f3b's in passes 1 to 8 and then goes on as the resumed run did; that the router repeats its passes exactly at the same thread count was not checked on this stage, and the release run from a clean clone will show it.
+
+Run 11's rule check took 81 minutes (74 for eight passes and 7 for the resumed one), the stage 10 minutes.
 
 Open
 ----
