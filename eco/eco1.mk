@@ -85,8 +85,16 @@ $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/3_eco.odb flow/eco.tcl flow/eco_guides.tcl flow
 $(ECO_DIR)/7_eco2.odb: $(ECO_DIR)/7_eco.odb flow/eco.tcl flow/eco_guides.tcl flow/hold.tcl $(BACKEND_COMMON)
 	$(ECO_FLOW) ECO_IN=7_eco ECO_OUT=7_eco2 $(OPENROAD) flow/eco.tcl > $(ECO_LOGS)/7_eco2.log 2>&1
 
-$(ECO_DIR)/7_drc.odb: $(ECO_DIR)/7_eco2.odb flow/eco_drc.tcl flow/drc_markers.tcl flow/drc_repair.tcl flow/hold.tcl $(BACKEND_COMMON)
-	$(ECO_FLOW) DRC_IN=7_eco2 DRC_OUT=7_drc DRC_REFERENCE=3_eco $(OPENROAD) flow/eco_drc.tcl > $(ECO_LOGS)/7_drc.log 2>&1
+# The ECO rounds' wires get the stage's own rule check against the markers of 3_eco.odb: the
+# flow's check (eco_drc.tcl), whose repair passes route each marker's nets with every other
+# net held, went from 19 markers to 1, 2 and 4 in ECO run 11 and would stop after its fourth
+# pass.
+$(ECO_DIR)/7_drc.odb: $(ECO_DIR)/7_eco2.odb $(ECO_DIR)/3_eco.odb flow/eco1_check.py flow/eco1_zone.py \
+  flow/eco1_extract.tcl flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
+	$(ECO_FLOW) ECO_START_MARKERS=$(ECO_DIR)/reports/3_eco.drc ECO_CHECK_PREFIX=7_eco ECO_CHECK_IN=$(ECO_DIR)/7_eco2.odb \
+	  ECO_CHECK_OUT=$@ $(OPENROAD_PYTHON) flow/eco1_check.py > $(ECO_LOGS)/7_drc.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/7_drc.log; exit 1; }
+	$(ECO_FLOW) ECO_STAGE=7_drc $(OPENROAD) flow/eco1_extract.tcl > $(ECO_LOGS)/7_drc_extract.log 2>&1
 
 # FINAL DATABASE, GDS AND VIEWS
 $(ECO_DIR)/final/cangas_cm.odb: $(ECO_DIR)/7_drc.odb flow/final.tcl $(BACKEND_COMMON)

@@ -33,6 +33,9 @@ passes = int(os.environ.get("ECO_CHECK_PASSES", "8"))
 # (ECO run 11: a corner spacing between a long net and a clock leaf stood or moved through
 # eight passes, both nets held but in the passes that took the long net's wire away)
 wide_passes = int(os.environ.get("ECO_CHECK_WIDE_PASSES", "4"))
+# The check's files are named after its stage: 2_eco for the stage's own wires (3_eco.odb),
+# 7_eco for the ECO rounds' (7_drc.odb)
+prefix = os.environ.get("ECO_CHECK_PREFIX", "2_eco")
 
 
 def fail(message):
@@ -167,13 +170,13 @@ first = 1
 # stage would, to finish a check that an earlier version of this script stopped after pass N.
 if os.environ.get("ECO_CHECK_RESUME"):
     first = int(os.environ["ECO_CHECK_RESUME"]) + 1
-    current = os.path.join(flow_dir, f"2_eco_repair{first - 1}.odb")
-    earlier = read_markers(os.path.join(report_dir, f"2_eco_check{first - 1}.drc"))
+    current = os.path.join(flow_dir, f"{prefix}_repair{first - 1}.odb")
+    earlier = read_markers(os.path.join(report_dir, f"{prefix}_check{first - 1}.drc"))
     previous = {name for marker in earlier if marker[:3] not in start_markers for name in marker[3]}
     print(f"eco check: resumed after repair pass {first - 1}")
 base_grow = int(os.environ.get("ECO_REPAIR_GCELLS", "4"))
 for number in range(first, passes + wide_passes + 2):
-    report = os.path.join(report_dir, f"2_eco_check{number}.drc")
+    report = os.path.join(report_dir, f"{prefix}_check{number}.drc")
     if number == first and first > 1:
         markers = read_markers(report)
     else:
@@ -188,13 +191,13 @@ for number in range(first, passes + wide_passes + 2):
     # A net that a new marker names after a pass that routed it again loses its wire
     destroyed = sorted({name for marker in new for name in marker[3] if name in previous})
     previous = {name for marker in new for name in marker[3]}
-    task_file = os.path.join(flow_dir, f"2_eco_repair{number}.json")
+    task_file = os.path.join(flow_dir, f"{prefix}_repair{number}.json")
     with open(task_file, "w") as stream:
         json.dump({"markers": new, "destroyed": destroyed, "stock_nets": stock_nets,
                    "grow": base_grow if number <= passes else 2 * base_grow, "wide": number > passes},
                   stream, indent=0)
-    repaired = os.path.join(flow_dir, f"2_eco_repair{number}.odb")
-    log = os.path.join(report_dir, f"2_eco_repair{number}.log")
+    repaired = os.path.join(flow_dir, f"{prefix}_repair{number}.odb")
+    log = os.path.join(report_dir, f"{prefix}_repair{number}.log")
     environment = dict(os.environ, ECO_REPAIR_IN=current, ECO_REPAIR_OUT=repaired, ECO_REPAIR_MARKERS=task_file)
     with open(log, "w") as stream:
         result = subprocess.run(["openroad", "-python", "-exit", "-threads", threads, os.path.abspath(__file__)],
@@ -218,6 +221,8 @@ if left:
 for rule, layer, box, nets, others in new:
     print(f"eco check: stands, a gap within one net as in the start: {rule} {layer} ({box[0]:.3f}, {box[1]:.3f}) {nets[0]}")
 shutil.copyfile(current, stage_out)
+# The last check's report is the stage's markers, which a later check reads as its start
+shutil.copyfile(report, os.path.join(report_dir, os.path.basename(stage_out).replace(".odb", ".drc")))
 if current != stage_in:
     os.remove(current)
 print(f"eco check: {'no new marker' if not new else f'{len(new)} new markers within one net'}, "
