@@ -175,7 +175,20 @@ def database_net(net, load_name):
         bterm = block.findBTerm(net)
         if bterm is None or bterm.getNet() is None:
             fail(f"no port net {net}")
-        net_map[net] = bterm.getNet()
+        # A port meets no logic but a buffer (signoff's port_buffers): where every load of the
+        # port's net is a buffer, as the frozen flow leaves them, new loads join the first
+        # buffer's output (ECO run 11 hung two new cells on m_axis_tready itself, beside its
+        # hold buffer).
+        port_net = bterm.getNet()
+        loads = [iterm for iterm in port_net.getITerms() if iterm.isInputSignal()]
+        if loads and all(BUFFER.match(iterm.getInst().getMaster().getName()) for iterm in loads):
+            first = sorted(loads, key=lambda iterm: iterm.getInst().getName())[0].getInst()
+            outputs = [iterm.getNet() for iterm in first.getITerms() if iterm.isOutputSignal()]
+            if not outputs or outputs[0] is None:
+                fail(f"port buffer {first.getName()} of {net} drives no net")
+            net_map[net] = outputs[0]
+        else:
+            net_map[net] = port_net
         return net_map[net]
     if net not in patched.driver:
         fail(f"net {net} of the patched netlist has no driver")

@@ -74,19 +74,9 @@ Routing in a zone (ECO runs 9 to 11)
 
 Runs 5 to 8 took as long as the routing stage's first pass to reach their error: with nets unheld, the router routes every regular net of the block again, and it then needs an access point for every pin. Run 9 therefore routes the changed nets together with the nets that lie wholly inside a zone of four routing cells (2.3 um) round the changed nets' guides (``flow/eco1_zone.py``), and holds every other net, every clock net that the edit did not change and every net named by a marker of the start database (231). The router can then move the neighbours in the dense region and judges every rule between them. The start's own router check is a make step of its own (``build/eco1/reports/0_start.drc``, 674 markers). The repair passes of ``flow/eco1_check.py`` route, in a session of their own, the nets wholly inside four routing cells round each new marker, with their wires kept, and put a blockage over each marker that names a held net while the pass runs; a net that a new marker names again after a pass loses its wire in the next.
 
-========= ========================================================== ======================================== =========================================================
-ECO run   Stage (``flow/eco1.py``)                                    Rule check (start: 674 markers)          Outcome
-========= ========================================================== ======================================== =========================================================
-9         585 changed nets and 4,065 zone nets routed, 47,077 held;  new markers 45, 41, 10, 8, 1, 0 over     reached the database with no new marker in 44 min; its
-          router violations 923, 278, 245, 28, 0 in four iterations, five passes; check 1's four shorts were   first ECO round found 356 slew misses on the unbuffered
-          3.5 min; stage 8 min                                       held M2 wires over the new flops' M2 pins cones (run 11 buffers them in the stage); not carried on
-10        as run 9, with the 30 nets whose wires cross a new cell's  not run                                  a trial of the crossing-net step (6 threads); router
-          pins or blockages routed again                                                                      violations 0
-11        by ``make``: the 13 buffers of ``repair_design`` placed     new markers 46, 38, 24, 12, 13, 8, 7, 9, passes 1 to 8 by commit 9154f3b's script, which then
-          with the cones, 628 changed nets, 30 crossing nets and      7 over eight passes round the markers;   stopped on two markers between nets; passes 9 and 10 by
-          4,365 zone nets routed, 46,747 held; router violations 918, pass 9 with a zone of eight cells and     the next commit's script (``ECO_CHECK_RESUME=8``, from
-          214, 223, 9, 0; stage 10 min                               every marker net routed: 5 new            pass 8's database and check 9's report)
-========= ========================================================== ======================================== =========================================================
+- ECO run 9: the stage routed the 585 changed nets and 4,065 zone nets with 47,077 held; router violations 923, 278, 245, 28 and 0 over four iterations (3.5 min; stage 8 min). The rule check found 45, 41, 10, 8, 1 and 0 new markers over five passes (44 min); check 1's four shorts were held M2 wires over the new flops' M2 pins. Its first ECO round then found 356 slew misses on the unbuffered cones, and the run was not carried on.
+- ECO run 10: as run 9, with the 30 nets whose wires cross a new cell's pins or blockages routed again; router violations 0. A trial of that step at 6 threads, not checked.
+- ECO run 11, by ``make``: the 13 buffers of ``repair_design`` placed with the cones, 628 changed nets, 30 crossing nets and 4,365 zone nets routed, 46,747 held; router violations 918, 214, 223, 9 and 0 (stage 10 min). New markers 46, 38, 24, 12, 13, 8, 7, 9 and 7 over eight passes round the markers, by commit 9154f3b's script, which then stopped on two markers between nets. Passes 9 and 10 ran by the next commit's script (``ECO_CHECK_RESUME=8``, from pass 8's database and check 9's report), with a zone of eight cells and every marker net routed: 5 new markers, all within one net.
 
 Run 9's check found shorts between held M2 wires and the new scan flops: SDFHx1 has its D, SI and SE pins on M2, and the held wires crossed the places where legalization put the new cells. From run 10 the nets whose wires (with the layer's minimum spacing) cross a new cell's pin or blockage shapes lose their wires and are routed with the change (30 nets).
 
@@ -94,10 +84,69 @@ In run 11 the passes cleared the markers between nets down to two that moved or 
 
 Run 11's rule check took 81 minutes (74 for eight passes and 7 for the resumed one), the stage 10 minutes.
 
+ECO run 11
+----------
+
+Run 11 is the first that reached a final database, GDS and views (``build/eco1``), with every stage made by ``make`` and a ``-o`` for each stage already built: the stage by commit 9154f3b, its rule check's passes 1 to 8 by that commit and 9 to 10 by commit 280b8da (resumed), the ECO rounds by the flow's ``eco.tcl``, and the rounds' rule check by commit 6eea5c6, which replaced the flow's check for the ECO (below). Run times: stage 10 min, its rule check 81 min, extraction 2 min, round 1 26 min, round 2 1 min, the rounds' rule check 26 min, final database 3 min, GDS 1 min, views and picture 6 min; about 2 h 35 min in all, against about 2 h 47 min for the whole frozen design from a clean clone.
+
+ECO rounds. Round 1 read 3_eco's extraction: setup +80.4 ps, hold +4.5 ps, 189 slew misses on data pins and one capacitance miss, all on nets that unchanged cells drive and that now feed new cells (the core reset synchronizer's output, ``u_stream_out.next_user`` and others). It resized 6 drivers, inserted 13 buffers in 7 nets and 1 hold buffer, routed 44 nets with every other net held and ended with 6 router violations (3 shorts and 3 end-of-line keep-outs on M2) after 49 iterations. Round 2 found nothing to repair (hold +6.6 ps, no slew miss). The flow's rule check of the rounds' wires (``eco_drc.tcl``) found 19 markers naming a routed net, then 1, 2 and 4 after its first three passes; it was stopped by hand in its fifth check, since after its fourth pass any marker left stops the stage. The ECO's ``7_drc`` step is now the stage's own check against the markers of ``3_eco.odb`` (``ECO_CHECK_PREFIX=7_eco``): new markers 20, 6, 1, 0 over three passes.
+
+Final database (``build/eco1/final``, stage report ``8_final``): 50,489 cells, 6,883.4 um2 of cells, setup +80.4 ps (SS), hold +28.9 ps (SS) and +6.6 ps (FF), worst clock slew 47.7 ps; trunk wire 95.74% on M6/M7.
+
+The frozen check against run 10's final database (``signoff run signoff/cangas_cm_eco1.toml --only frozen``, ``build/signoff/eco1_frozen``) first failed on placement (212 changes) and clock tree (16 added flops). The 212 are the 208 swept cells and four unchanged cells that round 1 resized and legalization moved (``u_stream_out.next_user``, ``status_index_q[0]`` and ``[1]`` and the buffer ``place15131``, by 0.1 to 1.8 um); they and the new flops are the ``except`` list of ``[frozen]``, with its reason. With them, ``--only frozen,goals`` (``build/signoff/eco1_frozen2``): frozen 7 of 7, ports, pins, pin order and outline with no change; cells_added 417, cells_removed 208, cells_resized 8, cells_moved 4, nets_rerouted 1,001, each within its goal.
+
+Own checks on the ECO layout (``make eco-check-own``, ``build/checks_eco1.log``): all pass. x-propagation 298 clk_core and 374 clk_ring cycles with no unknown control output, 10 chains of 5,061 flops shift, SLVT 6.5% of 50,491 cells, starting utilization 37.3% (the frozen scan database's), clock slew 47.7 ps, clk_core skew 39.1 ps and insertion 287.5 ps, SRAM window within 13.5 ps, trunk 95.7% of 4,865 um on M6/M7.
+
+Port timing (``build/eco1/views/cangas_cm_port_timing.rpt`` against the same report on run 10's final database, ``build/flow/views/``): the stream inputs' worst hold at FF fell from +7.8 ps (``s_axis_tdata[49]``) to +4.3 ps (``m_axis_tready`` to ``m_axis_tdata[31]``), and their worst setup at SS rose from +161.9 to +186.8 ps; the stream outputs' setup at SS fell from +416.1 to +385.6 ps; ring ports, clock insertion and SRAM clock arrivals are unchanged within 0.1 ps.
+
+Sign-off. ``signoff run signoff/cangas_cm_eco1.toml --record --out build/signoff/cangas_cm_eco1`` (21 min; its check lines in ``runs/eco1-signoff.txt``) ended::
+
+    SIGNOFF FAIL cangas_cm_eco1 (not signed off): 29 passed; failed: electrical; open: goals; not applicable: antenna, levels, record
+
+``equiv`` (the final netlist against the patched synthesis), ``rtl`` (against the patched RTL), ``gatesim``, ``frozen``, ``drc``, ``lvs``, ``routing``, ``slack``, ``faults`` (on the ECO's layout and files) and every other check passed. ``electrical`` failed one item, ``port_buffers``: the input port ``m_axis_tready`` meets two new cells of the status cones with no buffer between. In run 10 its only load is the hold buffer ``hold16584``; the stage joined the cones' inputs to the port's own net. ``flow/eco1.py`` now joins new loads of a port whose every load is a buffer to that buffer's output, but no run has tried it yet. ``goals`` is open only on the die area, the pending row. ``record`` wrote the ECO's 14 figures to ``runs/signoff.csv``.
+
+Before and after. Written by ``runs/eco1_compare.py`` from run 10's whole ``signoff`` run (``build/signoff/run10``) and ECO run 11's, and from the own checks' logs of both (``build/checks_run10.log``, ``build/checks_eco1.log``):
+
+======================================== ====== ==========
+Figure                                   Run 10 ECO run 11
+======================================== ====== ==========
+setup slack, func, SS (ps)               +80.4  +80.4
+hold slack, func, SS (ps)                +28.9  +28.3
+setup slack, func, TT (ps)               +208.9 +208.9
+hold slack, func, TT (ps)                +21.8  +21.0
+setup slack, func, FF (ps)               +253.3 +253.9
+hold slack, func, FF (ps)                +7.2   +4.3
+setup slack, shift, SS (ps)              +933.2 +933.2
+hold slack, shift, SS (ps)               +28.9  +28.3
+setup slack, shift, TT (ps)              +954.6 +954.6
+hold slack, shift, TT (ps)               +21.8  +21.0
+setup slack, shift, FF (ps)              +965.4 +965.4
+hold slack, shift, FF (ps)               +7.2   +4.3
+clock slew at registers, TT (ps)         42.5   42.5
+clock skew (ps)                          43.6   43.6
+clock latency (ps)                       271.6  271.6
+router violations                        0      0
+DRC violations                           0      0
+static IR drop (%)                       1.63   1.63
+power on the workload (mW)               32.96  32.98
+placed cells                             50282  50491
+cell area (um2)                          6644.9 6666.9
+wire length (um)                         396402 398442
+clock slew, worst at SS (ps), own check  47.7   47.7
+clk_core skew (ps), own check            39.1   39.1
+clk_core insertion delay (ps), own check 287.5  287.5
+SRAM clock window miss (ps), own check   13.5   13.5
+trunk wire on M6/M7 (%), own check       95.7   95.7
+SLVT share (%), own check                6.5    6.5
+======================================== ====== ==========
+
+Hold at FF fell by 2.9 ps, to +4.3 ps, on the path from ``m_axis_tready`` to ``m_axis_tdata[31]``, one of the changed registers, through the new cells that hang on the port (the item that ``electrical`` fails). The clock tree, the SRAM window and the trunk share did not move, the new flops sitting on existing leaves four to a leaf. Signoff's count of placed cells rose by 209 (417 added, 208 removed) and the cell area by 22.0 um2 (0.3%).
+
 Open
 ----
 
-- The ECO has no final database yet, so none of its sign-off figures, its ``[frozen]`` table's exceptions and its goals on cells and nets exist. ``signoff/cangas_cm_eco1.toml`` holds the configuration without them, and the before-and-after table against run 10 waits for that database.
-- The stage's route: with held signal nets it leaves new markers that its passes cannot clear in the passes allowed, and with clock nets or no nets held the router stops at a pin without access point (runs 5 to 8). Not yet tried: finding which pins the router cannot reach in a run of its own and freeing their nets until it routes, more and longer held-net passes, and new cells placed with room round them in the 50% dense stream-out region.
-- Release 1.1 has not started.
+- The ECO's stage must run again with the port fix of ``flow/eco1.py``, from ``2_eco.odb`` onwards (about 2 h 35 min in run 11), and its whole ``signoff`` run must then leave only the outline row open. The fix changes the cones' inputs, so the rule checks' passes will not repeat run 11's.
+- Release 1.1 has not started: a ``make signoff`` from a clean clone needs the frozen design (2 h 47 min), the ECO stages (about 2 h 35 min in run 11) and both sign-off runs (21 min for the ECO's), about 5 h 45 min in all. ``views/`` holds ECO run 11's views and ``views/frozen/`` run 10's, and the hand-off stays run 10 until then.
+- ECO run 11's rule check ran its first eight passes by an earlier version of the script and its last two resumed by the committed one, and the rounds' check was changed after the flow's had run four passes; run 11 is therefore not one ``make`` run of one commit.
+- The flow's ECO round (``eco.tcl``, a frozen-design script) routes its new buffers with every other net held and left 6 router violations after 49 iterations (26 min); it does not route the nets whose wires cross its new cells, as the ECO's stage does.
 - Review draw seed 10 fails the mutants check (25 of 30), for the survivors described above.

@@ -6,7 +6,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 
 ## State
 
-**The block is not signed off: two outline targets of the specification are open.** `signoff` is the project's sign-off tool and judges every result. The hand-off is run 10, built by the flow of commit 4e338c3, and every figure below is run 10's unless it names another run. Its whole `signoff` run ended `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`, so every check passed but the outline goal (runs/run10-signoff.txt). The project's own checks in `scripts/` passed on the same layout, and each is seen to fail on a damaged input through a `[[fault]]` entry of the sign-off configuration. Every stage of run 10 was made by `make` from the committed scripts, but no clean clone has rebuilt it in one go (runs/run10.rst). The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. Functional ECO 1, which adds the block sequence number `block_seq` to the status packet for release 1.1, is under way as patches in `eco/` and a stage on run 10's final database. Its RTL, bench, cases and proof pass, and its stage has not yet given a final database, so it has no sign-off run and the hand-off is still run 10 (runs/eco1.rst).
+**The block is not signed off: two outline targets of the specification are open.** `signoff` is the project's sign-off tool and judges every result. The hand-off is run 10, built by the flow of commit 4e338c3, and every figure below is run 10's unless it names another run. Its whole `signoff` run ended `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`, so every check passed but the outline goal (runs/run10-signoff.txt). The project's own checks in `scripts/` passed on the same layout, and each is seen to fail on a damaged input through a `[[fault]]` entry of the sign-off configuration. Every stage of run 10 was made by `make` from the committed scripts, but no clean clone has rebuilt it in one go (runs/run10.rst). The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. Functional ECO 1, which adds the block sequence number `block_seq` to the status packet for release 1.1, is made by patches in `eco/` and a stage on run 10's final database (runs/eco1.rst). Its RTL, bench, cases and proof pass. ECO run 11 is the first to reach a final database, GDS and views (`build/eco1`): `signoff`'s frozen check passes against run 10's final database (ports, pins, pin order and outline unchanged; the removed, moved and new cells listed with their reason), its goals on cells and nets pass, and the own checks pass on its layout. Its whole `signoff` run ended `SIGNOFF FAIL cangas_cm_eco1 (not signed off): 29 passed; failed: electrical; open: goals` (runs/eco1-signoff.txt): two new cells hang on the input port `m_axis_tready` beside its buffer (`port_buffers`), and hold at FF is +4.3 ps on that port's path against run 10's +7.2 ps. The stage now joins new loads to a port's buffer, which no run has yet tried (runs/eco1.rst). Until the ECO's whole `signoff` run and a release run from a clean clone have passed, the hand-off is still run 10, whose views are in `views/frozen/`.
 
 ## Targets and results
 
@@ -41,21 +41,21 @@ The level is flat and the only level, so its timing is the flat timing. `signoff
 
 ## Releases
 
-Release 1.0 is run 8, rebuilt by `make signoff` in a clean clone of commit 52991fb with an empty build folder (4 h 17 min, exit 0). Every database from synthesis to the final one came out byte-identical to run 8's, and the GDS has the same geometry. Its `signoff` run ended `SIGNOFF OPEN` with only the outline goal open. The release run, `signoff run signoff/cangas_cm.toml --release`, ended `SIGNOFF FAIL cangas_cm (not signed off): 29 passed; failed: goals`, since the release bars leave nothing open, so release 1.0 is not signed off (runs/release-1.0.rst). Its views are those of commit 52991fb. `views/` has held run 10's since commit 4e338c3, and run 10 is not a release.
+Release 1.0 is run 8, rebuilt by `make signoff` in a clean clone of commit 52991fb with an empty build folder (4 h 17 min, exit 0). Every database from synthesis to the final one came out byte-identical to run 8's, and the GDS has the same geometry. Its `signoff` run ended `SIGNOFF OPEN` with only the outline goal open. The release run, `signoff run signoff/cangas_cm.toml --release`, ended `SIGNOFF FAIL cangas_cm (not signed off): 29 passed; failed: goals`, since the release bars leave nothing open, so release 1.0 is not signed off (runs/release-1.0.rst). Its views are those of commit 52991fb. Run 10's views, in `views/` from commit 4e338c3, are in `views/frozen/` from commit 9154f3b, and `views/` itself is for the ECO's; run 10 is not a release.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | `signoff run signoff/cangas_cm.toml --only lock,design,bench,coverage,mutants`, then `make eco-bench`, `make eco-proof` and `make eco-proof-fault` |
+| `make test` | `signoff run signoff/cangas_cm.toml --only lock,design,bench,coverage,mutants`, then `make eco-test` (the same on the ECO's configuration and patched copy), `make eco-proof` and `make eco-proof-fault` |
 | `make ci` | the test command of CI: `make test`, then the flow through global placement, `signoff --early` on the placed database and the floorplan and scan check |
 | `make route`, `make trunk`, `make eco`, `make final` | the back end to a routed database, the trunk stage that routes the trunk nets under 99% on M6 and M7 again and checks their wires, the two ECO rounds with the router's rule check of their wires, and the final database and GDS |
 | `make views`, `make image` | the hand-off views, the port timing report and the layout picture from the final database, in `build/flow/views/` and `build/flow/final/` |
-| `make copy-views` | copies the text views of `build/flow/views/` into `views/`, which `signoff` then holds to every rebuild |
+| `make copy-views`, `make eco-copy-views` | copy the text views of `build/flow/views/` into `views/frozen/` and those of `build/eco1/views/` into `views/`, which `signoff` then holds to every rebuild |
 | `make check-own` | the project's own checks on the final layout |
 | `make signoff` | everything from a clean checkout, the frozen design and the ECO, then both whole `signoff` runs side by side, the own checks on both layouts and the ECO's proof; any one failing fails it |
 | `make eco-source`, `make eco-synth` | the ECO's patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
-| `make eco`, `make eco-final`, `make eco-views` | the ECO stage on the frozen final database, with its rule check and the flow's ECO rounds, then its final database, GDS and views in `build/eco1/` |
+| `make eco`, `make eco-final`, `make eco-views` | the ECO stage on the frozen final database (netlist edit, buffering, placement of the new cells, scan, routing in a zone round the change) with its rule check and repair passes, the flow's ECO rounds with the same rule check, then its final database, GDS and views in `build/eco1/` |
 | `make eco-bench`, `make eco-proof`, `make eco-check-own` | the ECO's lock, design and bench checks, the proof of its count (and `eco-proof-fault`, which must fail), and the own checks on its layout |
 | `make cases` | regenerates `tests/cases/` and the ECO's `tests/cases/eco1/` from the model |
 
@@ -63,7 +63,7 @@ The commands need OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 
 ## Open items
 
-- Functional ECO 1 has no final database. Routed with every other net held, the stage leaves 112 to 145 new rule markers, mostly corner spacing between new wires and held ones, which the router does not judge, and its repair passes left 50 after three. Routed with only the clock nets held, or none, the router stopped at a pin without access point far from the change, also with that pin's net freed (runs/eco1.rst). Its `[frozen]` exceptions and its goals on cells and nets wait for that database. Release 1.1 has not started.
+- Functional ECO 1: ECO run 11's whole `signoff` run fails `electrical` (`port_buffers`, `m_axis_tready`), and the stage's fix for it is committed but not run. Still to come: an ECO run of the fixed stage with a whole `signoff` run that leaves only the outline rows open, the complete before-and-after table against run 10, and release 1.1 from a clean clone, whose ECO stages took about 2 h 35 min in run 11 beside the frozen design's 2 h 47 min (runs/eco1.rst).
 - Review draws of the ECO bench's mutants (`--seed 1` to `16`): after the bench patch's new tests, seed 10 still fails with 25 of 30 caught. Four of its survivors change no output, and the fifth shows only after byte 32,768 of a block at the reset length, about 60 s of simulation against the 40 s budget (runs/eco1.rst).
 
 - Outline: die area 58,605 um2 against at most 42,500 um2, and starting utilization 37.3% against 52% (`signoff/pending`). The history memory has no pin access when turned R90, and upright its 166.6 um length sets the height of the 2:1 core, for which the floorplan section of the specification derives the bound of 333.72 x 166.86 um and 37.3% (runs/trial1-r90.rst).
