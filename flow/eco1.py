@@ -273,6 +273,16 @@ while work:
 print(f"eco: {len(created_cells)} cone cells and {len(created_ties)} ties added, {len(new_flops)} flops added, "
       f"{len(removed)} cells removed")
 
+# PORT BUFFERS
+# A port whose net fed only buffers still does: signoff's port_buffers failed on ECO run 11.
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if net is None or bterm.getIoType() != "INPUT":
+        continue
+    masters = [iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isInputSignal()]
+    if any(BUFFER.match(master) for master in masters) and not all(BUFFER.match(master) for master in masters):
+        fail(f"port {bterm.getName()} meets logic beside its buffer")
+
 # PLACES
 # A new cell starts at the mean of the cells that it connects to (a driver for its inputs
 # from the database, the loads for its outputs), and the cone's own cells settle over a few

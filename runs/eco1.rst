@@ -103,7 +103,7 @@ Sign-off. ``signoff run signoff/cangas_cm_eco1.toml --record --out build/signoff
 
     SIGNOFF FAIL cangas_cm_eco1 (not signed off): 29 passed; failed: electrical; open: goals; not applicable: antenna, levels, record
 
-``equiv`` (the final netlist against the patched synthesis), ``rtl`` (against the patched RTL), ``gatesim``, ``frozen``, ``drc``, ``lvs``, ``routing``, ``slack``, ``faults`` (on the ECO's layout and files) and every other check passed. ``electrical`` failed one item, ``port_buffers``: the input port ``m_axis_tready`` meets two new cells of the status cones with no buffer between. In run 10 its only load is the hold buffer ``hold16584``; the stage joined the cones' inputs to the port's own net. ``flow/eco1.py`` now joins new loads of a port whose every load is a buffer to that buffer's output, but no run has tried it yet. ``goals`` is open only on the die area, the pending row. ``record`` wrote the ECO's 14 figures to ``runs/signoff.csv``.
+``equiv`` (the final netlist against the patched synthesis), ``rtl`` (against the patched RTL), ``gatesim``, ``frozen``, ``drc``, ``lvs``, ``routing``, ``slack``, ``faults`` (on the ECO's layout and files) and every other check passed. ``electrical`` failed one item, ``port_buffers``: the input port ``m_axis_tready`` meets two new cells of the status cones with no buffer between. In run 10 its only load is the hold buffer ``hold16584``; the stage joined the cones' inputs to the port's own net. ``flow/eco1.py`` now joins new loads of a port whose every load is a buffer to that buffer's output, and stops if after the edit an input port's net feeds a buffer and another cell. On run 10's database with the patched netlist, that check stopped the stage with ``port m_axis_tready meets logic beside its buffer`` when the join was taken out (a copy of the script, ``build/eco1_portbad``), and passed with it (``build/eco1_portfix``, a trial of the stage alone at 4 threads: 628 changed nets, 4,399 zone nets). No run of the fixed stage has gone on to the rule check, the rounds or sign-off. ``goals`` is open only on the die area, the pending row. ``record`` wrote the ECO's 14 figures to ``runs/signoff.csv``.
 
 Before and after. Written by ``runs/eco1_compare.py`` from run 10's whole ``signoff`` run (``build/signoff/run10``) and ECO run 11's, and from the own checks' logs of both (``build/checks_run10.log``, ``build/checks_eco1.log``):
 

@@ -6,7 +6,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 
 ## State
 
-**The block is not signed off: two outline targets of the specification are open.** `signoff` is the project's sign-off tool and judges every result. The hand-off is run 10, built by the flow of commit 4e338c3, and every figure below is run 10's unless it names another run. Its whole `signoff` run ended `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`, so every check passed but the outline goal (runs/run10-signoff.txt). The project's own checks in `scripts/` passed on the same layout, and each is seen to fail on a damaged input through a `[[fault]]` entry of the sign-off configuration. Every stage of run 10 was made by `make` from the committed scripts, but no clean clone has rebuilt it in one go (runs/run10.rst). The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. Functional ECO 1, which adds the block sequence number `block_seq` to the status packet for release 1.1, is made by patches in `eco/` and a stage on run 10's final database (runs/eco1.rst). Its RTL, bench, cases and proof pass. ECO run 11 is the first to reach a final database, GDS and views (`build/eco1`): `signoff`'s frozen check passes against run 10's final database (ports, pins, pin order and outline unchanged; the removed, moved and new cells listed with their reason), its goals on cells and nets pass, and the own checks pass on its layout. Its whole `signoff` run ended `SIGNOFF FAIL cangas_cm_eco1 (not signed off): 29 passed; failed: electrical; open: goals` (runs/eco1-signoff.txt): two new cells hang on the input port `m_axis_tready` beside its buffer (`port_buffers`), and hold at FF is +4.3 ps on that port's path against run 10's +7.2 ps. The stage now joins new loads to a port's buffer, which no run has yet tried (runs/eco1.rst). Until the ECO's whole `signoff` run and a release run from a clean clone have passed, the hand-off is still run 10, whose views are in `views/frozen/`.
+**The block is not signed off: two outline targets of the specification are open.** `signoff` is the project's sign-off tool and judges every result. The hand-off is run 10, built by the flow of commit 4e338c3, and every figure below is run 10's unless it names another run. Its whole `signoff` run ended `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`, so every check passed but the outline goal (runs/run10-signoff.txt). The project's own checks in `scripts/` passed on the same layout, and each is seen to fail on a damaged input through a `[[fault]]` entry of the sign-off configuration. Every stage of run 10 was made by `make` from the committed scripts, but no clean clone has rebuilt it in one go (runs/run10.rst). The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. Functional ECO 1, which adds the block sequence number `block_seq` to the status packet for release 1.1, is made by patches in `eco/` and a stage on run 10's final database (runs/eco1.rst). Its RTL, bench, cases and proof pass. ECO run 11 is the first to reach a final database, GDS and views (`build/eco1`): `signoff`'s frozen check passes against run 10's final database (ports, pins, pin order and outline unchanged; the removed, moved and new cells listed with their reason), its goals on cells and nets pass, and the own checks pass on its layout. Its whole `signoff` run ended `SIGNOFF FAIL cangas_cm_eco1 (not signed off): 29 passed; failed: electrical; open: goals` (runs/eco1-signoff.txt): two new cells hang on the input port `m_axis_tready` beside its buffer (`port_buffers`), and hold at FF is +4.3 ps on that port's path against run 10's +7.2 ps. The stage now joins new loads to a port's buffer and checks that no input port meets logic beside its buffer; only the stage's netlist edit has run with that fix (runs/eco1.rst). Until the ECO's whole `signoff` run and a release run from a clean clone have passed, the hand-off is still run 10, whose views are in `views/frozen/`.
 
 ## Targets and results
 
