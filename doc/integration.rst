@@ -3,7 +3,7 @@ Cangas-CM integration notes
 
 Cangas-CM is one engine of the compression card, a flat ASAP7 block (``cangas_cm``) with ten SRAM macros. The card carries 24 engines in a row on the return ring. Each engine abuts its neighbours, so the ring passes from one engine to the next with no card wiring, while the streams, clocks, resets and scan are wired by the card from the north edge. Port behaviour is given in the Cangas-CM interface notes and the coding arithmetic in the Cangas-CM engine specification.
 
-Every figure below names the run that gave it. Most are from run 10, the block as it now stands, and come from its final database, its whole ``signoff`` run (``build/signoff/run10``) and the run table in ``runs/``. A statement about run 7 or run 8 names that run. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb (runs/release-1.0.rst); run 10 has the same synthesis, floorplan, power grid, scan and placement, and its tree stage and later stages differ (runs/run9.rst, runs/run10.rst). Run 10 has not been rebuilt from a clean clone. It is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates. Functional ECO 1, which brings ``block_seq`` for release 1.1 and is not yet signed off, keeps run 10's ports, pins, pin order and outline (``signoff``'s frozen check on ECO run 11); of the figures here, its port timing differs: the stream inputs' worst hold at FF is +4.3 ps (``m_axis_tready`` to ``m_axis_tdata[31]``) against run 10's +7.8 ps, and their worst setup at SS +186.8 ps against +161.9 ps (runs/eco1.rst).
+Every figure below names the run that gave it. Most are from run 10, the block as it now stands, and come from its final database, its whole ``signoff`` run (``build/signoff/run10``) and the run table in ``runs/``. A statement about run 7 or run 8 names that run. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb (runs/release-1.0.rst); run 10 has the same synthesis, floorplan, power grid, scan and placement, and its tree stage and later stages differ (runs/run9.rst, runs/run10.rst). Run 10 has not been rebuilt from a clean clone. It is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates. Functional ECO 1, which brings ``block_seq`` for release 1.1 and is not yet signed off, keeps run 10's ports, pins, pin order and outline (``signoff``'s frozen check on ECO run 12); of the figures here, its port timing differs: the stream inputs' worst hold at FF is +7.3 ps (``s_axis_tdata[49]``) against run 10's +7.8 ps, their worst setup at SS +173.5 ps against +161.9 ps, and the stream outputs' worst setup at SS +388.1 ps against +416.1 ps (runs/eco1.rst).
 
 Outline
 -------
@@ -202,7 +202,7 @@ That lowest shape is a signal wire. The rows start at the core edge, 2.16 um abo
 Views
 -----
 
-``make views`` writes the views to ``build/flow/views/`` from the final database, and ``make final`` writes the rest to ``build/flow/final/``. The card takes the text views of the hand-off as they are: run 10's are in ``views/frozen/``, where ``make copy-views`` copies them from a build. ``views/`` itself holds the views of functional ECO 1 (``make eco-views`` writes them to ``build/eco1/views/``, ``make eco-copy-views`` copies them), which release 1.1 is to hand off once the ECO is signed off; until then they are ECO run 11's and not the hand-off (runs/eco1.rst). Each sign-off configuration compares its own committed views with the files that its ``make`` target has just written. The Liberty figures must agree within 1% or 0.5 ps, and the other files word for word.
+``make views`` writes the views to ``build/flow/views/`` from the final database, and ``make final`` writes the rest to ``build/flow/final/``. The card takes the text views of the hand-off as they are: run 10's are in ``views/frozen/``, where ``make copy-views`` copies them from a build. ``views/`` itself holds the views of functional ECO 1 (``make eco-views`` writes them to ``build/eco1/views/``, ``make eco-copy-views`` copies them), which release 1.1 is to hand off once the ECO is signed off; until then they are ECO run 12's and not the hand-off (runs/eco1.rst). Each sign-off configuration compares its own committed views with the files that its ``make`` target has just written. The Liberty figures must agree within 1% or 0.5 ps, and the other files word for word.
 
 ======================================== ================ ======================================================================
 File                                     Make target      Written under
@@ -220,7 +220,7 @@ File                                     Make target      Written under
 ``views/cangas_cm_port_timing.rpt``      ``make views``   final database and extraction, functional mode, one session a corner
 ======================================== ================ ======================================================================
 
-The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF, SDC and port timing report are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/frozen/`` are run 10's, byte for byte those that ``make views`` wrote from its final database, and the files in ``views/`` are ECO run 11's, those that ``make eco-views`` wrote. The table's paths under ``views/`` stand for either folder.
+The LEF and Liberty files begin with a comment that names ``make views``. The pin order file and the clock-layer report have no comment syntax and carry no such line. The GDS, netlist, SPEF, SDC and port timing report are build products and are not committed. Two runs of the view commands on run 7's final database gave byte-identical files, and neither Liberty file carries a date. The files in ``views/frozen/`` are run 10's, byte for byte those that ``make views`` wrote from its final database, and the files in ``views/`` are ECO run 12's, those that ``make eco-views`` wrote. The table's paths under ``views/`` stand for either folder.
 
 Each timing model is written in a session of its own corner, in functional mode, with propagated clocks, source latency 0 and the extracted parasitics. The models leave out the following:
 

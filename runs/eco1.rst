@@ -1,7 +1,7 @@
 Functional ECO 1: the block sequence number
 ===========================================
 
-Release 1.1 adds ``block_seq`` to status beat 0, bits 31:16 (Cangas-CM engine specification, section Output packets). The frozen design's RTL, bench and database scripts stay as they are, and the change is made as an ECO on run 10's final database: the RTL and bench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy in ``build/eco1/src``, and the stage scripts are ``flow/eco1.py`` (netlist, places, clock leaves, scan, route), ``flow/eco1_check.py`` (rule check and repair passes) and ``flow/eco1_extract.tcl``, followed by the flow's own ECO rounds, final stage and views (``eco/eco1.mk``). ECO runs 1 to 8 did not reach a final database. ECO run 11, by ``make`` from commit 9154f3b with the rule check's last passes from the script of the next commit (see Routing), is the first that did, and it is the hand-off of release 1.1 (section ECO run 11).
+Release 1.1 adds ``block_seq`` to status beat 0, bits 31:16 (Cangas-CM engine specification, section Output packets). The frozen design's RTL, bench and database scripts stay as they are, and the change is made as an ECO on run 10's final database: the RTL and bench changes are patches in ``eco/`` that ``make eco-source`` applies to a copy in ``build/eco1/src``, and the stage scripts are ``flow/eco1.py`` (netlist, places, clock leaves, scan, route), ``flow/eco1_check.py`` (rule check and repair passes) and ``flow/eco1_extract.tcl``, followed by the flow's own ECO rounds, final stage and views (``eco/eco1.mk``). ECO runs 1 to 8 did not reach a final database. ECO run 11, by ``make`` from commit 9154f3b with the rule check's last passes from the script of the next commit (see Routing), is the first that did; its ``signoff`` run failed one electrical item on an input port. ECO run 12, one ``make`` run of commit 50b8a4d from the stage onwards with that port mended, is the ECO's result and is to be the hand-off of release 1.1 (section ECO run 12).
 
 Change and verification
 -----------------------
@@ -77,6 +77,7 @@ Runs 5 to 8 took as long as the routing stage's first pass to reach their error:
 - ECO run 9: the stage routed the 585 changed nets and 4,065 zone nets with 47,077 held; router violations 923, 278, 245, 28 and 0 over four iterations (3.5 min; stage 8 min). The rule check found 45, 41, 10, 8, 1 and 0 new markers over five passes (44 min); check 1's four shorts were held M2 wires over the new flops' M2 pins. Its first ECO round then found 356 slew misses on the unbuffered cones, and the run was not carried on.
 - ECO run 10: as run 9, with the 30 nets whose wires cross a new cell's pins or blockages routed again; router violations 0. A trial of that step at 6 threads, not checked.
 - ECO run 11, by ``make``: the 13 buffers of ``repair_design`` placed with the cones, 628 changed nets, 30 crossing nets and 4,365 zone nets routed, 46,747 held; router violations 918, 214, 223, 9 and 0 (stage 10 min). New markers 46, 38, 24, 12, 13, 8, 7, 9 and 7 over eight passes round the markers, by commit 9154f3b's script, which then stopped on two markers between nets. Passes 9 and 10 ran by the next commit's script (``ECO_CHECK_RESUME=8``, from pass 8's database and check 9's report), with a zone of eight cells and every marker net routed: 5 new markers, all within one net.
+- ECO run 12, by ``make`` of commit 50b8a4d: as run 11, with the new loads of ``m_axis_tready`` joined to its buffer's output; 628 changed nets, 30 crossing nets and 4,399 zone nets routed, 46,713 held, router violations 0 (stage 8 min; ``2_eco.odb`` byte-identical to that of the stage's trial ``build/eco1_portfix``). New markers 36, 33, 22, 9, 8, 6, 7 and 6 over the eight passes round the markers, 6 after wide pass 9, and 4 after wide pass 10, all four on ``eco1_n311`` (end-of-line keep-outs on M4 at (149.573, 151.584) um, a gap within one net), which stand; 91 min.
 
 Run 9's check found shorts between held M2 wires and the new scan flops: SDFHx1 has its D, SI and SE pins on M2, and the held wires crossed the places where legalization put the new cells. From run 10 the nets whose wires (with the layer's minimum spacing) cross a new cell's pin or blockage shapes lose their wires and are routed with the change (30 nets).
 
@@ -99,29 +100,68 @@ Own checks on the ECO layout (``make eco-check-own``, ``build/checks_eco1.log``)
 
 Port timing (``build/eco1/views/cangas_cm_port_timing.rpt`` against the same report on run 10's final database, ``build/flow/views/``): the stream inputs' worst hold at FF fell from +7.8 ps (``s_axis_tdata[49]``) to +4.3 ps (``m_axis_tready`` to ``m_axis_tdata[31]``), and their worst setup at SS rose from +161.9 to +186.8 ps; the stream outputs' setup at SS fell from +416.1 to +385.6 ps; ring ports, clock insertion and SRAM clock arrivals are unchanged within 0.1 ps.
 
-Sign-off. ``signoff run signoff/cangas_cm_eco1.toml --record --out build/signoff/cangas_cm_eco1`` (21 min; its check lines in ``runs/eco1-signoff.txt``) ended::
+Sign-off. ``signoff run signoff/cangas_cm_eco1.toml --record --out build/signoff/cangas_cm_eco1`` (21 min; its check lines in ``runs/eco1-run11-signoff.txt``) ended::
 
     SIGNOFF FAIL cangas_cm_eco1 (not signed off): 29 passed; failed: electrical; open: goals; not applicable: antenna, levels, record
 
-``equiv`` (the final netlist against the patched synthesis), ``rtl`` (against the patched RTL), ``gatesim``, ``frozen``, ``drc``, ``lvs``, ``routing``, ``slack``, ``faults`` (on the ECO's layout and files) and every other check passed. ``electrical`` failed one item, ``port_buffers``: the input port ``m_axis_tready`` meets two new cells of the status cones with no buffer between. In run 10 its only load is the hold buffer ``hold16584``; the stage joined the cones' inputs to the port's own net. ``flow/eco1.py`` now joins new loads of a port whose every load is a buffer to that buffer's output, and stops if after the edit an input port's net feeds a buffer and another cell. On run 10's database with the patched netlist, that check stopped the stage with ``port m_axis_tready meets logic beside its buffer`` when the join was taken out (a copy of the script, ``build/eco1_portbad``), and passed with it (``build/eco1_portfix``, a trial of the stage alone at 4 threads: 628 changed nets, 4,399 zone nets). No run of the fixed stage has gone on to the rule check, the rounds or sign-off. ``goals`` is open only on the die area, the pending row. ``record`` wrote the ECO's 14 figures to ``runs/signoff.csv``.
+``equiv`` (the final netlist against the patched synthesis), ``rtl`` (against the patched RTL), ``gatesim``, ``frozen``, ``drc``, ``lvs``, ``routing``, ``slack``, ``faults`` (on the ECO's layout and files) and every other check passed. ``electrical`` failed one item, ``port_buffers``: the input port ``m_axis_tready`` meets two new cells of the status cones with no buffer between. In run 10 its only load is the hold buffer ``hold16584``; the stage joined the cones' inputs to the port's own net. ``flow/eco1.py`` now joins new loads of a port whose every load is a buffer to that buffer's output, and stops if after the edit an input port's net feeds a buffer and another cell. On run 10's database with the patched netlist, that check stopped the stage with ``port m_axis_tready meets logic beside its buffer`` when the join was taken out (a copy of the script, ``build/eco1_portbad``), and passed with it (``build/eco1_portfix``, a trial of the stage alone at 4 threads: 628 changed nets, 4,399 zone nets). ECO run 12 ran the fixed stage through to sign-off (below). ``goals`` is open only on the die area, the pending row. ``record`` wrote the ECO's 14 figures to ``runs/signoff.csv``.
 
-Before and after. Written by ``runs/eco1_compare.py`` from run 10's whole ``signoff`` run (``build/signoff/run10``) and ECO run 11's, and from the own checks' logs of both (``build/checks_run10.log``, ``build/checks_eco1.log``):
+Against run 10, run 11's whole ``signoff`` run gave hold at FF +4.3 ps (run 10 +7.2 ps) on the port path above, and at TT +21.0 ps (+21.8); setup, the clock figures, IR drop and power were as in ECO run 12's table below.
+
+ECO run 12
+----------
+
+Run 12 is one ``make`` run of commit 50b8a4d in ``build/eco1`` (``make eco-final eco-views eco-image`` with ``-o`` for run 10's final database and chain list, the patched synthesis, the stage's start database and its router check, which are the same files as in run 11), from the stage to the views and picture, at 4 threads a step and 8 for the router. The only change of the stage against run 11 is the join of a port's new loads to its buffer. It took 3 h 18 min (01:45 to 05:03, the first 55 minutes beside the first stages of a clean-clone ``make signoff`` that was stopped): stage 8 min, its rule check 91 min (ten passes), extraction 1.5 min, round 1 23 min, round 2 1.5 min, the rounds' rule check 67 min (nine passes), extraction, final database, GDS, views, port timing and picture 7 min. The frozen design from a clean clone took 2 h 47 min.
+
+Stage (``build/eco1/logs/2_eco.log``)::
+
+    eco: 48 changed registers, 16 of them new
+    eco: 374 cone cells and 0 ties added, 16 flops added, 208 cells removed
+    eco: 16 flops stitched into chain 2 ahead of cfg_length_m1[11]$_SDFFE_PP1P_
+    eco: repair_design added 13 buffers on the new cells' nets
+    eco: legalization moved the new cells 0.9 um on average, 2.8 um at most
+    eco: 30 nets whose wires crossed a new cell's pins or blockages routed again
+    eco: 628 nets routed again, 208 nets removed
+    eco: zone of 5394 routing cells (4 round the changed nets' guides), 4399 nets in it routed with the changed ones, 231 nets of the start's markers held
+    router violations 0
+
+The new loads of ``m_axis_tready`` now hang on the output of its hold buffer ``hold16584``, and the port's net has that buffer as its only load, as in run 10. The stage's rule check is in the list of section Routing (4 new markers within one net after ten passes).
+
+ECO rounds. Round 1 read 3_eco's extraction: setup +80.4 ps, hold +4.9 ps at FF, 189 slew misses on data pins and one capacitance miss, on the same nets as in run 11. It resized 6 drivers, inserted 13 buffers in 7 nets and 1 hold buffer (hold +4.9 to +5.5 ps, the worst endpoint a scan input of chain 2's ``cfg_length_m1`` flops after the new ones), routed 44 nets with every other net held and ended with 6 router violations after 57 iterations. Round 2 found nothing to repair (hold +5.5 ps, no slew miss). The rounds' rule check against the markers of ``3_eco.odb`` (678) found 13, 10, 4, 2, 2, 1, 1, 1 and 1 new markers over eight passes round the markers and none after wide pass 9; the last one was a short on M2 at (147.847, 151.8) um between ``net19471`` and, in turn, ``_00455_`` and ``net11209``, which the wide pass, routing every marker net in a zone of eight cells, cleared.
+
+Added, removed and moved cells are those of run 11: the same 417 cells added (374 cone cells, 16 flops, 13 stage buffers, 13 round buffers and 1 hold buffer), the same 208 removed, and the same 8 cells resized and 4 moved by round 1 (``u_stream_out.next_user``, ``status_index_q[0]`` and ``[1]``, ``place15131``), so the ``except`` list of ``[frozen]`` stands as written for run 11 (compared cell by cell, name, place and master, on ``7_eco2.odb`` of both runs).
+
+Final database (``build/eco1/final``, stage report ``8_final``): 50,489 cells, 6,883.4 um2 of cells, setup +80.4 ps (SS), hold +28.9 ps (SS) and +5.4 ps (FF), worst clock slew 47.7 ps.
+
+Own checks on the ECO layout (``make eco-check-own``, ``build/checks_eco1.log``): all pass. x-propagation 298 clk_core and 374 clk_ring cycles with no unknown control output, 10 chains of 5,061 flops shift, SLVT 6.5% of 50,491 cells, starting utilization 37.3% (the frozen scan database's, listed open), clock slew 47.7 ps, clk_core skew 39.1 ps and insertion 287.5 ps, SRAM window within 13.5 ps, trunk 95.7% of 4,865 um on M6/M7.
+
+Port timing (``build/eco1/views/cangas_cm_port_timing.rpt`` against run 10's, ``build/flow/views/``): the stream inputs' worst hold at FF is +7.3 ps (``s_axis_tdata[49]``, run 10 +7.8 ps on the same port), and their worst setup at SS +173.5 ps (``m_axis_tready`` to ``u_stream_out.skid_data_q[10]``, the same path as run 10's +161.9 ps); ``m_axis_tready``'s path to ``m_axis_tdata[31]``, run 11's worst hold, is no longer the worst. The stream outputs' worst setup at SS is +388.1 ps (run 10 +416.1 ps); ring ports, clock insertion and SRAM clock arrivals are unchanged within 0.1 ps.
+
+Sign-off. ``signoff run signoff/cangas_cm_eco1.toml --record --out build/signoff/cangas_cm_eco1`` (20 min, beside the own checks; its check lines in ``runs/eco1-signoff.txt``) ended::
+
+    SIGNOFF OPEN cangas_cm_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record
+
+Every check passed but ``goals``, which is open only on the die area, the pending row of the outline; the starting utilization, the other outline row, is an own check's figure and is listed open there. ``rebuilt`` compared ``views/`` after ``make eco-copy-views`` had copied run 12's views there (the LEF, pin order and clock-layer report are byte-identical to run 11's; the two Liberty files differ in the area, a few pin capacitances and the arcs of ``clk_core``, ``m_axis_tready`` and some changed ``m_axis_tdata`` bits). ``electrical`` passed ``port_buffers`` (0 ports meet logic with no buffer or pad between). ``equiv`` compared the final netlist with the patched synthesis, ``rtl`` the patched RTL, ``frozen`` passed 7 of 7 against run 10's final database with 212 placement and 16 clock-tree changes excepted, and ``goals`` gave cells_added 417, cells_removed 208, cells_resized 8, cells_moved 4 and nets_rerouted 999, each within its bound. Bench and coverage: 99.8% of lines, 99.4% of branches, 30 of 30 and 20 of 20 mutants caught (default draw). ``record`` wrote the ECO's 14 figures to ``runs/signoff.csv``.
+
+The worst hold at FF, +5.4 ps, is the new scan hop from ``u_stream_out.block_seq_q[9]`` to the scan input of ``cfg_length_m1[11]``, which the stitch made and round 1 repaired to the ECO's hold margin of 5 ps; it is timed in both modes.
+
+Before and after. Written by ``runs/eco1_compare.py`` from run 10's whole ``signoff`` run (``build/signoff/run10``) and ECO run 12's (``build/signoff/cangas_cm_eco1``), and from the own checks' logs of both (``build/checks_run10.log``, ``build/checks_eco1.log``); the worst data slews are the ``electrical`` check's items:
 
 ======================================== ====== ==========
-Figure                                   Run 10 ECO run 11
+Figure                                   Run 10 ECO run 12
 ======================================== ====== ==========
 setup slack, func, SS (ps)               +80.4  +80.4
-hold slack, func, SS (ps)                +28.9  +28.3
+hold slack, func, SS (ps)                +28.9  +28.9
 setup slack, func, TT (ps)               +208.9 +208.9
-hold slack, func, TT (ps)                +21.8  +21.0
+hold slack, func, TT (ps)                +21.8  +19.5
 setup slack, func, FF (ps)               +253.3 +253.9
-hold slack, func, FF (ps)                +7.2   +4.3
+hold slack, func, FF (ps)                +7.2   +5.4
 setup slack, shift, SS (ps)              +933.2 +933.2
-hold slack, shift, SS (ps)               +28.9  +28.3
+hold slack, shift, SS (ps)               +28.9  +28.9
 setup slack, shift, TT (ps)              +954.6 +954.6
-hold slack, shift, TT (ps)               +21.8  +21.0
+hold slack, shift, TT (ps)               +21.8  +19.5
 setup slack, shift, FF (ps)              +965.4 +965.4
-hold slack, shift, FF (ps)               +7.2   +4.3
+hold slack, shift, FF (ps)               +7.2   +5.4
 clock slew at registers, TT (ps)         42.5   42.5
 clock skew (ps)                          43.6   43.6
 clock latency (ps)                       271.6  271.6
@@ -131,7 +171,9 @@ static IR drop (%)                       1.63   1.63
 power on the workload (mW)               32.96  32.98
 placed cells                             50282  50491
 cell area (um2)                          6644.9 6666.9
-wire length (um)                         396402 398442
+wire length (um)                         396402 398448
+data slew, worst at SS (ps)              106.5  106.5
+data slew, worst at FF (ps)              95.7   95.7
 clock slew, worst at SS (ps), own check  47.7   47.7
 clk_core skew (ps), own check            39.1   39.1
 clk_core insertion delay (ps), own check 287.5  287.5
@@ -140,13 +182,13 @@ trunk wire on M6/M7 (%), own check       95.7   95.7
 SLVT share (%), own check                6.5    6.5
 ======================================== ====== ==========
 
-Hold at FF fell by 2.9 ps, to +4.3 ps, on the path from ``m_axis_tready`` to ``m_axis_tdata[31]``, one of the changed registers, through the new cells that hang on the port (the item that ``electrical`` fails). The clock tree, the SRAM window and the trunk share did not move, the new flops sitting on existing leaves four to a leaf. Signoff's count of placed cells rose by 209 (417 added, 208 removed) and the cell area by 22.0 um2 (0.3%).
+Hold at FF fell by 1.8 ps, to +5.4 ps, on the new scan hop, and at TT by 2.3 ps. Setup, both clocks' slew, skew and latency, the SRAM window and the trunk share did not move, the new flops sitting on existing leaves four to a leaf. Signoff's count of placed cells rose by 209 (417 added, 208 removed), the cell area by 22.0 um2 (0.3%) and the wire by 2,046 um (0.5%). The ECO stages took 3 h 18 min here against 2 h 47 min for a full rebuild of the frozen design from a clean clone, since its two rule checks with repair passes (158 min) each check the whole block for about four minutes a pass.
 
 Open
 ----
 
-- The ECO's stage must run again with the port fix of ``flow/eco1.py``, from ``2_eco.odb`` onwards (about 2 h 35 min in run 11), and its whole ``signoff`` run must then leave only the outline row open. The fix changes the cones' inputs, so the rule checks' passes will not repeat run 11's.
-- Release 1.1 has not started: a ``make signoff`` from a clean clone needs the frozen design (2 h 47 min), the ECO stages (about 2 h 35 min in run 11) and both sign-off runs (21 min for the ECO's), about 5 h 45 min in all. ``views/`` holds ECO run 11's views and ``views/frozen/`` run 10's, and the hand-off stays run 10 until then.
-- ECO run 11's rule check ran its first eight passes by an earlier version of the script and its last two resumed by the committed one, and the rounds' check was changed after the flow's had run four passes; run 11 is therefore not one ``make`` run of one commit.
-- The flow's ECO round (``eco.tcl``, a frozen-design script) routes its new buffers with every other net held and left 6 router violations after 49 iterations (26 min); it does not route the nets whose wires cross its new cells, as the ECO's stage does.
+- Release 1.1 has not run: a ``make signoff`` from a clean clone of the release candidate needs the frozen design (2 h 47 min from a clean clone), the ECO stages (3 h 18 min in run 12) and both sign-off runs side by side (20 min for the ECO's), over 6 hours in all on an idle machine (about 2 h for the frozen build, 3 h 18 min, and some 45 min for the sign-off runs and own checks), more than this project's landing window of a session. Until it has run, the hand-off stays run 10 (``views/frozen/``), and ``views/`` holds ECO run 12's views.
+- That the ECO stages repeat exactly from a clean clone is shown only in part: run 12's ``2_eco.odb`` is byte-identical to that of an earlier trial of the stage, and its added, removed, resized and moved cells equal run 11's; the rule checks' passes were not repeated.
+- ECO run 11's rule check ran its first eight passes by an earlier version of the script and its last two resumed by the committed one, and the rounds' check was changed after the flow's had run four passes; run 11 is therefore not one ``make`` run of one commit. Run 12 is.
+- The flow's ECO round (``eco.tcl``, a frozen-design script) routes its new buffers with every other net held and left 6 router violations after 49 (run 11) and 57 (run 12) iterations; it does not route the nets whose wires cross its new cells, as the ECO's stage does. The rounds' rule check cleared them.
 - Review draw seed 10 fails the mutants check (25 of 30), for the survivors described above.

@@ -1,10 +1,13 @@
 """Writes the before-and-after table of runs/eco1.rst from two signoff report.json files and
-two own-check logs: python3 runs/eco1_compare.py BEFORE.json AFTER.json BEFORE.log AFTER.log."""
+two own-check logs: python3 runs/eco1_compare.py BEFORE.json AFTER.json BEFORE.log AFTER.log [LABEL],
+where LABEL names the second column (default: ECO run 12)."""
 import json
 import re
 import sys
 
-before, after = (json.load(open(path))["figures"] for path in sys.argv[1:3])
+reports = [json.load(open(path)) for path in sys.argv[1:3]]
+before, after = (report["figures"] for report in reports)
+label_after = sys.argv[5] if len(sys.argv) > 5 else "ECO run 12"
 checks = []
 for path in sys.argv[3:5]:
     figures = {}
@@ -37,6 +40,20 @@ lines = []
 for label, key, scale, form in rows:
     values = [form.format(figures[key] * scale) if key in figures else "not measured" for figures in (before, after)]
     lines.append((label, *values))
+
+
+# The worst data slew is not a figure of the report: it is read from the electrical check's item
+def worst_slew(report, corner):
+    for item in report["checks"]["electrical"]["items"]:
+        if item["name"] == f"slew/func/{corner}":
+            match = re.search(r"worst \S+ ([0-9.]+) ns", item["text"])
+            if match:
+                return "{:.1f}".format(float(match.group(1)) * 1000.0)
+    sys.exit(f"no slew/func/{corner} item with a worst pin in a report")
+
+
+for corner in ("SS", "FF"):
+    lines.append((f"data slew, worst at {corner} (ps)", *(worst_slew(report, corner) for report in reports)))
 for label, key in (("clock slew, worst at SS (ps), own check", "clock_slew_max_ps"),
                    ("clk_core skew (ps), own check", "clk_core_skew_ps"),
                    ("clk_core insertion delay (ps), own check", "clk_core_insertion_ps"),
@@ -44,10 +61,10 @@ for label, key in (("clock slew, worst at SS (ps), own check", "clock_slew_max_p
                    ("trunk wire on M6/M7 (%), own check", "clock_trunk_m6_m7_pct"),
                    ("SLVT share (%), own check", "slvt_pct")):
     lines.append((label, *(figures.get(key, "not measured") for figures in checks)))
-width = [max(len(line[i]) for line in lines + [("Figure", "Run 10", "ECO run 11")]) for i in range(3)]
+width = [max(len(line[i]) for line in lines + [("Figure", "Run 10", label_after)]) for i in range(3)]
 border = " ".join("=" * w for w in width)
 print(border)
-print(" ".join(text.ljust(w) for text, w in zip(("Figure", "Run 10", "ECO run 11"), width)).rstrip())
+print(" ".join(text.ljust(w) for text, w in zip(("Figure", "Run 10", label_after), width)).rstrip())
 print(border)
 for line in lines:
     print(" ".join(text.ljust(w) for text, w in zip(line, width)).rstrip())
