@@ -14,7 +14,12 @@ ECO_END_ITER ?= 8
 ECO_HOLD ?= zone
 ECO_ZONE_GCELLS ?= 4
 ECO_REPAIR_GCELLS ?= 4
-export ECO_END_ITER ECO_HOLD ECO_ZONE_GCELLS ECO_REPAIR_GCELLS
+# The rule checks' markers over a box round the shapes and cells that differ from the start,
+# grown by ECO_CHECK_BOX_MARGIN um, with the start's markers outside it; 0 checks the whole
+# block each pass, as ECO run 12 did. With 10, both checks wrote run 12's databases byte for
+# byte from its inputs, in 53 and 38 min against 91 and 67 (runs/eco1.rst).
+ECO_CHECK_BOX_MARGIN ?= 10
+export ECO_END_ITER ECO_HOLD ECO_ZONE_GCELLS ECO_REPAIR_GCELLS ECO_CHECK_BOX_MARGIN
 
 .PHONY: eco-source eco-synth eco eco-final eco-views eco-image eco-check-own eco-signoff-run eco-bench eco-test eco-copy-views
 
@@ -73,8 +78,9 @@ $(ECO_DIR)/2_eco.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_DIR)/0_start.odb $(ECO_
 # The router's rule check on the stage's wires with its repair passes, and the extraction that
 # the ECO rounds read
 $(ECO_DIR)/3_eco.odb: $(ECO_DIR)/2_eco.odb $(ECO_DIR)/reports/0_start.drc flow/eco1_check.py flow/eco1_zone.py \
-  flow/eco1_extract.tcl flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
-	$(ECO_FLOW) ECO_START_MARKERS=$(ECO_DIR)/reports/0_start.drc ECO_CHECK_IN=$(ECO_DIR)/2_eco.odb ECO_CHECK_OUT=$@ \
+  flow/eco1_extract.tcl flow/drc_markers.tcl flow/eco1_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
+	$(ECO_FLOW) ECO_START_MARKERS=$(ECO_DIR)/reports/0_start.drc ECO_CHECK_REF=$(ECO_DIR)/0_start.odb \
+	  ECO_CHECK_IN=$(ECO_DIR)/2_eco.odb ECO_CHECK_OUT=$@ \
 	  $(OPENROAD_PYTHON) flow/eco1_check.py > $(ECO_LOGS)/3_eco_check.log 2>&1 || { tail -20 $(ECO_LOGS)/3_eco_check.log; exit 1; }
 	$(ECO_FLOW) ECO_STAGE=3_eco $(OPENROAD) flow/eco1_extract.tcl > $(ECO_LOGS)/3_eco_extract.log 2>&1
 
@@ -90,8 +96,9 @@ $(ECO_DIR)/7_eco2.odb: $(ECO_DIR)/7_eco.odb flow/eco.tcl flow/eco_guides.tcl flo
 # net held, went from 19 markers to 1, 2 and 4 in ECO run 11 and would stop after its fourth
 # pass.
 $(ECO_DIR)/7_drc.odb: $(ECO_DIR)/7_eco2.odb $(ECO_DIR)/3_eco.odb flow/eco1_check.py flow/eco1_zone.py \
-  flow/eco1_extract.tcl flow/drc_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
-	$(ECO_FLOW) ECO_START_MARKERS=$(ECO_DIR)/reports/3_eco.drc ECO_CHECK_PREFIX=7_eco ECO_CHECK_IN=$(ECO_DIR)/7_eco2.odb \
+  flow/eco1_extract.tcl flow/drc_markers.tcl flow/eco1_markers.tcl flow/hold.tcl $(BACKEND_COMMON)
+	$(ECO_FLOW) ECO_START_MARKERS=$(ECO_DIR)/reports/3_eco.drc ECO_CHECK_REF=$(ECO_DIR)/3_eco.odb ECO_CHECK_PREFIX=7_eco \
+	  ECO_CHECK_IN=$(ECO_DIR)/7_eco2.odb \
 	  ECO_CHECK_OUT=$@ $(OPENROAD_PYTHON) flow/eco1_check.py > $(ECO_LOGS)/7_drc.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_drc.log; exit 1; }
 	$(ECO_FLOW) ECO_STAGE=7_drc $(OPENROAD) flow/eco1_extract.tcl > $(ECO_LOGS)/7_drc_extract.log 2>&1

@@ -8,7 +8,7 @@ import time
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco1_zone import Zone, grow_zone, net_boxes, read_markers, zone_nets  # noqa: E402
+from eco1_zone import MARKER_BOX, Zone, grow_zone, net_boxes, read_markers, zone_nets  # noqa: E402
 
 # RULE CHECK OF THE ECO'S WIRES
 # A marker that the start database did not have is new. A repair pass routes again, in a
@@ -52,8 +52,128 @@ def openroad(script, log, **settings):
         fail(f"{script} failed, see {log}")
 
 
+# BOUNDED CHECK
+# With ECO_CHECK_BOX_MARGIN (um) above 0, the router's check runs only over the box round every
+# wire shape and cell that differs from the database of the start's markers (ECO_CHECK_REF),
+# grown by the margin, and the report takes the start's markers outside it: nothing changed
+# there, and a marker lies within a rule's reach (under 1 um) of the shapes that make it. Over
+# a box, the check gives the whole check's markers inside it (2_eco.odb of ECO run 12: the
+# same 145 markers in a box of 80 x 45 um) in 40 s and 11 GB, against about four minutes and
+# 33 GB for the whole block. 0 checks the whole block every time.
+box_margin = float(os.environ.get("ECO_CHECK_BOX_MARGIN", "0"))
+# Markers within this distance of the box's edge are taken from the start's report
+BOX_EDGE = 1.0
+
+
+def marker_blocks(path):
+    """The report's markers as (box, text) in their order, each text as the router wrote it"""
+    blocks = []
+    try:
+        stream = open(path)
+    except OSError:
+        fail(f"the rule check wrote no report ({path})")
+    with stream:
+        for line in stream:
+            if line.startswith("violation type:"):
+                blocks.append([None, line])
+            elif not blocks:
+                fail(f"{path}: cannot read '{line.strip()}'")
+            else:
+                blocks[-1][1] += line
+                match = MARKER_BOX.search(line)
+                if match is not None:
+                    blocks[-1][0] = tuple(float(value) for value in match.groups()[:4])
+    for box, text in blocks:
+        if box is None:
+            fail(f"{path}: a marker without its box: '{text.splitlines()[0]}'")
+    return blocks
+
+
+def changed_region(reference_path, odb_path):
+    """The box (um) round the wire shapes and cells that differ between the two databases"""
+    def shapes(block):
+        found = {}
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        for net in block.getNets():
+            wire = net.getWire()
+            if net.isSpecial() or wire is None:
+                continue
+            entries = set()
+            paths.begin(wire)
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    layer = path_shape.layer.getName() if path_shape.layer is not None else ""
+                    entries.add((layer, shape.isVia(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            found[net.getName()] = entries
+        return found
+
+    def cells(block):
+        found = set()
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            found.add((inst.getMaster().getName(), inst.getOrient(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        return found
+
+    blocks = []
+    for path in (reference_path, odb_path):
+        database = odb.dbDatabase.create()
+        odb.read_db(database, path)
+        blocks.append(database.getChip().getBlock())
+    dbu = blocks[0].getDbUnitsPerMicron()
+    boxes = []
+    before, after = (shapes(block) for block in blocks)
+    for name in set(before) | set(after):
+        for entry in before.get(name, set()) ^ after.get(name, set()):
+            boxes.append(entry[2:])
+    nets = len({name for name in set(before) | set(after) if before.get(name) != after.get(name)})
+    before, after = (cells(block) for block in blocks)
+    for entry in before ^ after:
+        boxes.append(entry[2:])
+    if not boxes:
+        return None, 0, 0
+    region = [min(box[0] for box in boxes) / dbu - box_margin, min(box[1] for box in boxes) / dbu - box_margin,
+              max(box[2] for box in boxes) / dbu + box_margin, max(box[3] for box in boxes) / dbu + box_margin]
+    return region, nets, len(before ^ after)
+
+
 def check(odb_path, report):
-    openroad(os.path.join(script_dir, "drc_markers.tcl"), report + ".log", MARKER_DB=odb_path, MARKER_OUT=report)
+    drc = os.path.join(script_dir, "drc_markers.tcl")
+    if box_margin <= 0:
+        openroad(drc, report + ".log", MARKER_DB=odb_path, MARKER_OUT=report)
+        return read_markers(report)
+    reference = os.environ.get("ECO_CHECK_REF")
+    if not reference:
+        fail("a bounded check needs ECO_CHECK_REF, the database of the start's markers")
+    region, nets, cells = changed_region(reference, odb_path)
+    if region is None:
+        fail(f"{odb_path} does not differ from {reference}")
+    print(f"  bounded check: {nets} nets and {cells} cells differ from the start, box "
+          f"({region[0]:.1f}, {region[1]:.1f}) - ({region[2]:.1f}, {region[3]:.1f}) um")
+    openroad(os.path.join(script_dir, "eco1_markers.tcl"), report + ".log", MARKER_DB=odb_path,
+             MARKER_OUT=report + ".box", MARKER_BOX=" ".join(f"{value:.3f}" for value in region))
+    inner = (region[0] + BOX_EDGE, region[1] + BOX_EDGE, region[2] - BOX_EDGE, region[3] - BOX_EDGE)
+
+    def inside(box):
+        return box[0] >= inner[0] and box[1] >= inner[1] and box[2] <= inner[2] and box[3] <= inner[3]
+    blocks = [block for block in marker_blocks(report + ".box") if inside(block[0])]
+    start_blocks = marker_blocks(os.environ["ECO_START_MARKERS"])
+    blocks += [block for block in start_blocks if not inside(block[0])]
+    # The whole check lists its markers rule by rule, in the same order of rules in every
+    # report of ECO run 12 (corner spacing, metal spacing, end-of-line keep-out, end-of-line
+    # spacing, minimum width, then shorts), and in the same order within a rule over a box;
+    # the box alone lists the rules in another order, so its markers are put in the start's
+    # order of rules, with rules that the start lacks after them in the order met.
+    rules = []
+    for box, text in start_blocks + blocks:
+        rule = text.splitlines()[0]
+        if rule not in rules:
+            rules.append(rule)
+    blocks.sort(key=lambda block: rules.index(block[1].splitlines()[0]))
+    with open(report, "w") as stream:
+        stream.write("".join(text for box, text in blocks))
     return read_markers(report)
 
 

@@ -182,13 +182,33 @@ trunk wire on M6/M7 (%), own check       95.7   95.7
 SLVT share (%), own check                6.5    6.5
 ======================================== ====== ==========
 
-Hold at FF fell by 1.8 ps, to +5.4 ps, on the new scan hop, and at TT by 2.3 ps. Setup, both clocks' slew, skew and latency, the SRAM window and the trunk share did not move, the new flops sitting on existing leaves four to a leaf. Signoff's count of placed cells rose by 209 (417 added, 208 removed), the cell area by 22.0 um2 (0.3%) and the wire by 2,046 um (0.5%). The ECO stages took 3 h 18 min here against 2 h 47 min for a full rebuild of the frozen design from a clean clone, since its two rule checks with repair passes (158 min) each check the whole block for about four minutes a pass.
+Hold at FF fell by 1.8 ps, to +5.4 ps, on the new scan hop, and at TT by 2.3 ps. Setup, both clocks' slew, skew and latency, the SRAM window and the trunk share did not move, the new flops sitting on existing leaves four to a leaf. Signoff's count of placed cells rose by 209 (417 added, 208 removed), the cell area by 22.0 um2 (0.3%) and the wire by 2,046 um (0.5%). The ECO stages took 3 h 18 min here against 2 h 47 min for a full rebuild of the frozen design from a clean clone, since its two rule checks with repair passes (158 min) each check the whole block for about four minutes a pass (section Bounded rule check).
+
+Bounded rule check
+------------------
+
+Run 12's two rule checks took 158 of its 198 minutes, and about half of that was the router's check of the whole block, four to four and a half minutes and 33 GB each time, 21 times. The ECO changes wires in one corner of the stream-out region only. ``flow/eco1_check.py`` therefore takes ``ECO_CHECK_BOX_MARGIN`` (um): above 0, each check compares the database with the one that the start's markers belong to (``ECO_CHECK_REF``: ``0_start.odb`` for the stage's check, ``3_eco.odb`` for the rounds'), takes the box round every wire shape and cell that differs, grows it by the margin, and runs the router's check over that box only (``flow/eco1_markers.tcl``, ``check_drc -box``). Markers within 1 um of the box's edge and outside it are taken from the start's report, since nothing changed there, and the markers are listed in the start's order of rules (the box alone lists them in another order of rules, and in the same order within a rule). 0 checks the whole block, as run 12 did.
+
+Tried on four of run 12's databases with a margin of 10 um, against the whole check's reports of run 12 (``build/eco1_boxtest``):
+
+========================== ============================== ==================== ================ ==================
+Database (start)           Differing nets, cells; box um  Markers, box / whole New, same order  Time, memory
+========================== ============================== ==================== ================ ==================
+``2_eco.odb`` (0_start)    920, 2,062; 87.8 x 55.1        710 / 710            36, yes          70 s, 15 GB
+``3_eco.odb`` (0_start)    953, 2,062; 87.8 x 55.1        678 / 678            4, yes           about 70 s
+``7_eco2.odb`` (3_eco)     44, 104; 73.9 x 50.9           691 / 691            13, yes          about 70 s
+``7_drc.odb`` (3_eco)      74, 104; 75.6 x 50.9           678 / 678            0, yes           about 70 s
+========================== ============================== ==================== ================ ==================
+
+The sets of markers (rule, layer, box and nets) are equal in all four, and so are the new markers and their order, which sets the order of the repair passes' blockages. The bounded check stops the stage when ``ECO_CHECK_REF`` is not given and when the database does not differ from it (seen on ``0_start.odb`` against itself: ``0_start.odb does not differ from 0_start.odb``).
+
+Both check stages then ran with the margin of 10 um from run 12's own inputs, by ``make`` with ``ECO_DIR`` set to a folder of their own and a ``-o`` for each input copied there: the stage's check from run 12's ``2_eco.odb`` (``build/eco1_bA``) and the rounds' check from its ``7_eco2.odb`` and ``3_eco.odb`` with run 12's ``3_eco.drc`` (``build/eco1_bB``). Each made the same passes with the same new markers and repair tasks (the pass files ``*_repairN.json`` are byte-identical to run 12's), and each wrote a database byte-identical to run 12's: ``3_eco.odb`` in 53 min against 91, ``7_drc.odb`` in 38 min against 67; their extractions differ from run 12's only in the SPEF's date line. The bounded check's own ``3_eco.drc`` holds run 12's 678 markers in another order within a rule; the rounds' check from that report as its start (``build/eco1_bC``) has not been run to its end, so the two bounded checks have not yet run one after the other. ``eco/eco1.mk`` now sets the margin to 10, so that the ECO stages take about 2 h 15 min; ``ECO_CHECK_BOX_MARGIN=0`` gives run 12's whole-block checks.
 
 Open
 ----
 
-- Release 1.1 has not run: a ``make signoff`` from a clean clone of the release candidate needs the frozen design (2 h 47 min from a clean clone), the ECO stages (3 h 18 min in run 12) and both sign-off runs side by side (20 min for the ECO's), over 6 hours in all on an idle machine (about 2 h for the frozen build, 3 h 18 min, and some 45 min for the sign-off runs and own checks), more than this project's landing window of a session. Until it has run, the hand-off stays run 10 (``views/frozen/``), and ``views/`` holds ECO run 12's views.
-- That the ECO stages repeat exactly from a clean clone is shown only in part: run 12's ``2_eco.odb`` is byte-identical to that of an earlier trial of the stage, and its added, removed, resized and moved cells equal run 11's; the rule checks' passes were not repeated.
+- Release 1.1 has not run: a ``make signoff`` from a clean clone of the release candidate needs the frozen design (about 2 h to its views from a clean clone), the ECO stages (3 h 18 min in run 12 with whole-block checks, about 2 h 15 min with the bounded check) and both sign-off runs side by side with the own checks (about 50 min), about 5 h in all on an idle machine. Until it has run, the hand-off stays run 10 (``views/frozen/``), and ``views/`` holds ECO run 12's views.
+- That the ECO stages repeat exactly from a clean clone is shown in parts: run 12's ``2_eco.odb`` is byte-identical to that of an earlier trial of the stage, and both rule checks, run again with the bounded check from run 12's inputs, wrote run 12's databases byte for byte; the rounds (``eco.tcl``) and the final stage were not repeated, and no clean clone has run the ECO.
 - ECO run 11's rule check ran its first eight passes by an earlier version of the script and its last two resumed by the committed one, and the rounds' check was changed after the flow's had run four passes; run 11 is therefore not one ``make`` run of one commit. Run 12 is.
 - The flow's ECO round (``eco.tcl``, a frozen-design script) routes its new buffers with every other net held and left 6 router violations after 49 (run 11) and 57 (run 12) iterations; it does not route the nets whose wires cross its new cells, as the ECO's stage does. The rounds' rule check cleared them.
 - Review draw seed 10 fails the mutants check (25 of 30), for the survivors described above.

@@ -6,7 +6,7 @@ Cangas-CM is one engine of an archive compression card. It codes independent blo
 
 ## State
 
-**The block is not signed off: two outline targets of the specification are open.** `signoff` is the project's sign-off tool and judges every result. The hand-off is run 10, built by the flow of commit 4e338c3, and every figure below is run 10's unless it names another run. Its whole `signoff` run ended `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`, so every check passed but the outline goal (runs/run10-signoff.txt). The project's own checks in `scripts/` passed on the same layout, and each is seen to fail on a damaged input through a `[[fault]]` entry of the sign-off configuration. Every stage of run 10 was made by `make` from the committed scripts, but no clean clone has rebuilt it in one go (runs/run10.rst). The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. Functional ECO 1, which adds the block sequence number `block_seq` to the status packet for release 1.1, is made by patches in `eco/` and a stage on run 10's final database (runs/eco1.rst). Its RTL, bench, cases and proof pass. ECO run 12, one `make` run of commit 50b8a4d from the ECO stage to its views on run 10's final database, is the ECO's result: its whole `signoff` run ended `SIGNOFF OPEN cangas_cm_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record` (runs/eco1-signoff.txt), so every check passed but the outline goal. `frozen` passes against run 10's final database (ports, pins, pin order, outline unchanged; 417 cells added, 208 removed, 8 resized, 4 moved, 999 nets routed again, each within its goal), and the own checks pass on its layout. Against run 10, hold at FF fell from +7.2 to +5.4 ps (the new scan hop into chain 2) and setup at SS stayed +80.4 ps (runs/eco1.rst). Release 1.1 has not run from a clean clone yet: its `make signoff` needs over 6 hours (runs/eco1.rst, Open). Until it has, the hand-off is still run 10, whose views are in `views/frozen/`; `views/` holds ECO run 12's.
+**The block is not signed off: two outline targets of the specification are open.** `signoff` is the project's sign-off tool and judges every result. The hand-off is run 10, built by the flow of commit 4e338c3, and every figure below is run 10's unless it names another run. Its whole `signoff` run ended `SIGNOFF OPEN cangas_cm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record`, so every check passed but the outline goal (runs/run10-signoff.txt). The project's own checks in `scripts/` passed on the same layout, and each is seen to fail on a damaged input through a `[[fault]]` entry of the sign-off configuration. Every stage of run 10 was made by `make` from the committed scripts, but no clean clone has rebuilt it in one go (runs/run10.rst). The RTL is frozen at commit a951f15, the RTL of runs 2 and 3. Functional ECO 1, which adds the block sequence number `block_seq` to the status packet for release 1.1, is made by patches in `eco/` and a stage on run 10's final database (runs/eco1.rst). Its RTL, bench, cases and proof pass. ECO run 12, one `make` run of commit 50b8a4d from the ECO stage to its views on run 10's final database, is the ECO's result: its whole `signoff` run ended `SIGNOFF OPEN cangas_cm_eco1 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record` (runs/eco1-signoff.txt), so every check passed but the outline goal. `frozen` passes against run 10's final database (ports, pins, pin order, outline unchanged; 417 cells added, 208 removed, 8 resized, 4 moved, 999 nets routed again, each within its goal), and the own checks pass on its layout. Against run 10, hold at FF fell from +7.2 to +5.4 ps (the new scan hop into chain 2) and setup at SS stayed +80.4 ps (runs/eco1.rst). Release 1.1 has not run from a clean clone yet: its `make signoff` needs about 5 hours now that the ECO's rule checks check only a box round the change, which wrote run 12's databases byte for byte (runs/eco1.rst, Bounded rule check). Until it has, the hand-off is still run 10, whose views are in `views/frozen/`; `views/` holds ECO run 12's.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ Release 1.0 is run 8, rebuilt by `make signoff` in a clean clone of commit 52991
 | `make check-own` | the project's own checks on the final layout |
 | `make signoff` | everything from a clean checkout, the frozen design and the ECO, then both whole `signoff` runs side by side, the own checks on both layouts and the ECO's proof; any one failing fails it |
 | `make eco-source`, `make eco-synth` | the ECO's patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
-| `make eco`, `make eco-final`, `make eco-views` | the ECO stage on the frozen final database (netlist edit, buffering, placement of the new cells, scan, routing in a zone round the change) with its rule check and repair passes, the flow's ECO rounds with the same rule check, then its final database, GDS and views in `build/eco1/` |
+| `make eco`, `make eco-final`, `make eco-views` | the ECO stage on the frozen final database (netlist edit, buffering, placement of the new cells, scan, routing in a zone round the change) with its rule check and repair passes, the flow's ECO rounds with the same rule check, then its final database, GDS and views in `build/eco1/`; the checks look at a box round the change (`ECO_CHECK_BOX_MARGIN=0` checks the whole block) |
 | `make eco-bench`, `make eco-proof`, `make eco-check-own` | the ECO's lock, design and bench checks, the proof of its count (and `eco-proof-fault`, which must fail), and the own checks on its layout |
 | `make cases` | regenerates `tests/cases/` and the ECO's `tests/cases/eco1/` from the model |
 
@@ -63,7 +63,7 @@ The commands need OpenROAD with its flow scripts in `$FLOW_HOME` (the ASAP7 plat
 
 ## Open items
 
-- Functional ECO 1 and release 1.1: ECO run 12 ends `SIGNOFF OPEN` with only the outline row open, but release 1.1 has not run from a clean clone. The ECO stages took 3 h 18 min in run 12, 158 min of it in the two rule checks with repair passes, which check the whole block each pass, so the release run (frozen design, ECO, both sign-off runs) needs over 6 hours (runs/eco1.rst).
+- Functional ECO 1 and release 1.1: ECO run 12 ends `SIGNOFF OPEN` with only the outline row open, but release 1.1 has not run from a clean clone, and no clean clone has run the ECO. Run 12's stages took 3 h 18 min, 158 min of it in the two rule checks; with the bounded check (`ECO_CHECK_BOX_MARGIN`, now 10 um) the checks took 53 and 38 min from run 12's inputs, with byte-identical databases (runs/eco1.rst).
 - Review draws of the ECO bench's mutants (`--seed 1` to `16`): after the bench patch's new tests, seed 10 still fails with 25 of 30 caught. Four of its survivors change no output, and the fifth shows only after byte 32,768 of a block at the reset length, about 60 s of simulation against the 40 s budget (runs/eco1.rst).
 
 - Outline: die area 58,605 um2 against at most 42,500 um2, and starting utilization 37.3% against 52% (`signoff/pending`). The history memory has no pin access when turned R90, and upright its 166.6 um length sets the height of the 2:1 core, for which the floorplan section of the specification derives the bound of 333.72 x 166.86 um and 37.3% (runs/trial1-r90.rst).
