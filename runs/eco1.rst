@@ -202,7 +202,7 @@ Database (start)           Differing nets, cells; box um  Markers, box / whole N
 
 The sets of markers (rule, layer, box and nets) are equal in all four, and so are the new markers and their order, which sets the order of the repair passes' blockages. The bounded check stops the stage when ``ECO_CHECK_REF`` is not given and when the database does not differ from it (seen on ``0_start.odb`` against itself: ``0_start.odb does not differ from 0_start.odb``).
 
-Both check stages then ran with the margin of 10 um from run 12's own inputs, by ``make`` with ``ECO_DIR`` set to a folder of their own and a ``-o`` for each input copied there: the stage's check from run 12's ``2_eco.odb`` (``build/eco1_bA``) and the rounds' check from its ``7_eco2.odb`` and ``3_eco.odb`` with run 12's ``3_eco.drc`` (``build/eco1_bB``). Each made the same passes with the same new markers and repair tasks (the pass files ``*_repairN.json`` are byte-identical to run 12's), and each wrote a database byte-identical to run 12's: ``3_eco.odb`` in 53 min against 91, ``7_drc.odb`` in 38 min against 67; their extractions differ from run 12's only in the SPEF's date line. The bounded check's own ``3_eco.drc`` holds run 12's 678 markers in another order within a rule; the rounds' check from that report as its start (``build/eco1_bC``) has not been run to its end, so the two bounded checks have not yet run one after the other. ``eco/eco1.mk`` now sets the margin to 10, so that the ECO stages take about 2 h 15 min; ``ECO_CHECK_BOX_MARGIN=0`` gives run 12's whole-block checks.
+Both check stages then ran with the margin of 10 um from run 12's own inputs, by ``make`` with ``ECO_DIR`` set to a folder of their own and a ``-o`` for each input copied there: the stage's check from run 12's ``2_eco.odb`` (``build/eco1_bA``) and the rounds' check from its ``7_eco2.odb`` and ``3_eco.odb`` with run 12's ``3_eco.drc`` (``build/eco1_bB``). Each made the same passes with the same new markers and repair tasks (the pass files ``*_repairN.json`` are byte-identical to run 12's), and each wrote a database byte-identical to run 12's: ``3_eco.odb`` in 53 min against 91, ``7_drc.odb`` in 38 min against 67; their extractions differ from run 12's only in the SPEF's date line. The bounded check's own ``3_eco.drc`` holds run 12's 678 markers in another order within a rule; the rounds' check from that report as its start (``build/eco1_bC``, 35 min) wrote run 12's ``7_drc.odb`` byte for byte too. ``eco/eco1.mk`` now sets the margin to 10, so that the ECO stages take about 2 h 15 min; ``ECO_CHECK_BOX_MARGIN=0`` gives run 12's whole-block checks.
 
 Open
 ----

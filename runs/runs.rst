@@ -60,6 +60,7 @@ eco1 r12 history upright, 37.3%   ECO 1 check   +80.4        0            +4.9  
 eco1 r12 history upright, 37.3%   ECO, final    +80.4        0            +5.4        0                    0          50,489 6,883.4
 eco1 bA  history upright, 37.3%   ECO 1 check   +80.4        0            +4.9        0                    4 one-net  50,475 6,881.3
 eco1 bB  history upright, 37.3%   rounds' check                                                            0 new      50,489 6,883.4
+eco1 bC  history upright, 37.3%   rounds' check                                                            0 new      50,489 6,883.4
 ======== ======================== ============= ============ ============ =========== =========== ======== ========== ====== =============
 
-Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off), ``run4.rst`` (trunk guides, long-net drivers, the SRAM offset by corner and the two ECO rounds), ``run6.rst`` (remote tree branches, the root buffer halfway and double-spaced trunks; run 5 was a tree-stage trial, described in ``run4.rst``), ``run7.rst`` (held nets in the ECO rounds and the trunk stage, on run 6's routed database; the bench test for the last mutant, the router's markers and a clean rebuild by ``make signoff``), ``run8.rst`` (supply via stacks drawn by the grid script, remote clock feeds lined up in the tree stage, the trunk stage in two passes, and more DRC draws; tree a, b and c are its tree-stage trials, not routed), ``release-1.0.rst`` (run 8 rebuilt by ``make signoff`` from a clean clone, byte for byte, and the release run), ``run9.rst`` (the tree stage mended: repeaters lined up at their feeds' heights and a remote feed check; tree d, e and f are its tree-stage trials, not routed; its ``signoff`` run failed routing and DRC on one M2 corner made by the trunk stage, so the hand-off stays run 8). ``run10.rst`` (run 9 from the trunk stage's later passes, with a rule check of the trunk stage's wires and its repair passes; the hand-off). ``eco1.rst`` (functional ECO 1, the block sequence number: its patches, cases, bench, proof and the stage's runs; runs 1 to 8 reached no final database, runs 11 and 12 did; run 12 is one ``make`` run of one commit with the port fix, and its whole ``signoff`` run is in ``eco1-signoff.txt``, run 11's in ``eco1-run11-signoff.txt``; bA and bB are run 12's two rule checks run again from its inputs with the bounded check, each writing run 12's database byte for byte; the router column gives router violations, new rule markers or the error that stopped the run, and timing is the flow's own from the stage reports). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run10-signoff.txt`` (run 8's in ``run8-signoff.txt``, run 7's in ``run7-signoff.txt``, run 6's in ``run6-signoff.txt``, run 4's in ``run4-signoff.txt``, run 3's in ``run3-signoff.txt``).
+Records: ``trial1-r90.rst`` (pin access of the turned history memory), ``run2.rst`` (the upright floorplan), ``run3a.rst`` (the first full pass to GDS and sign-off, and run 3b, its supply via fix), ``run3.rst`` (the new clock trees, routed and signed off), ``run4.rst`` (trunk guides, long-net drivers, the SRAM offset by corner and the two ECO rounds), ``run6.rst`` (remote tree branches, the root buffer halfway and double-spaced trunks; run 5 was a tree-stage trial, described in ``run4.rst``), ``run7.rst`` (held nets in the ECO rounds and the trunk stage, on run 6's routed database; the bench test for the last mutant, the router's markers and a clean rebuild by ``make signoff``), ``run8.rst`` (supply via stacks drawn by the grid script, remote clock feeds lined up in the tree stage, the trunk stage in two passes, and more DRC draws; tree a, b and c are its tree-stage trials, not routed), ``release-1.0.rst`` (run 8 rebuilt by ``make signoff`` from a clean clone, byte for byte, and the release run), ``run9.rst`` (the tree stage mended: repeaters lined up at their feeds' heights and a remote feed check; tree d, e and f are its tree-stage trials, not routed; its ``signoff`` run failed routing and DRC on one M2 corner made by the trunk stage, so the hand-off stays run 8). ``run10.rst`` (run 9 from the trunk stage's later passes, with a rule check of the trunk stage's wires and its repair passes; the hand-off). ``eco1.rst`` (functional ECO 1, the block sequence number: its patches, cases, bench, proof and the stage's runs; runs 1 to 8 reached no final database, runs 11 and 12 did; run 12 is one ``make`` run of one commit with the port fix, and its whole ``signoff`` run is in ``eco1-signoff.txt``, run 11's in ``eco1-run11-signoff.txt``; bA and bB are run 12's two rule checks run again from its inputs with the bounded check, and bC the rounds' check from bA's marker report, each writing run 12's database byte for byte; the router column gives router violations, new rule markers or the error that stopped the run, and timing is the flow's own from the stage reports). The ``signoff`` figures of the last whole run are in ``signoff.csv``, and its check lines with the own checks' results in ``run10-signoff.txt`` (run 8's in ``run8-signoff.txt``, run 7's in ``run7-signoff.txt``, run 6's in ``run6-signoff.txt``, run 4's in ``run4-signoff.txt``, run 3's in ``run3-signoff.txt``).
