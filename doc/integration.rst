@@ -3,7 +3,7 @@ Cangas-CM integration notes
 
 Cangas-CM is one engine of the compression card, a flat ASAP7 block (``cangas_cm``) with ten SRAM macros. The card carries 24 engines in a row on the return ring. Each engine abuts its neighbours, so the ring passes from one engine to the next with no card wiring, while the streams, clocks, resets and scan are wired by the card from the north edge. Port behaviour is given in the Cangas-CM interface notes and the coding arithmetic in the Cangas-CM engine specification.
 
-Every figure below names the run that gave it. Most are from run 10, the block as it now stands, and come from its final database, its whole ``signoff`` run (``build/signoff/run10``) and the run table in ``runs/``. A statement about run 7 or run 8 names that run. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb (runs/release-1.0.rst); run 10 has the same synthesis, floorplan, power grid, scan and placement, and its tree stage and later stages differ (runs/run9.rst, runs/run10.rst). Run 10 has not been rebuilt from a clean clone. It is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates. Functional ECO 1, which brings ``block_seq`` for release 1.1 and is not yet signed off, keeps run 10's ports, pins, pin order and outline (``signoff``'s frozen check on ECO run 12); of the figures here, its port timing differs: the stream inputs' worst hold at FF is +7.3 ps (``s_axis_tdata[49]``) against run 10's +7.8 ps, their worst setup at SS +173.5 ps against +161.9 ps, and the stream outputs' worst setup at SS +388.1 ps against +416.1 ps (runs/eco1.rst).
+Every figure below names the run that gave it. Most are from run 10, the block as it now stands, and come from its final database, its whole ``signoff`` run (``build/signoff/run10``) and the run table in ``runs/``. A statement about run 7 or run 8 names that run. Release 1.0 is run 8 rebuilt by ``make signoff`` from a clean clone of commit 52991fb (runs/release-1.0.rst); run 10 has the same synthesis, floorplan, power grid, scan and placement, and its tree stage and later stages differ (runs/run9.rst, runs/run10.rst). Run 10 has not been rebuilt from a clean clone. It is not signed off, for the reasons given in What the checks cover and Open items. Figures that rest on the typical-only SRAM views or on the stated macro powers are marked as estimates. Functional ECO 1, which brings ``block_seq`` for release 1.1 and is not yet signed off, keeps run 10's ports, pins, pin order and outline (``signoff``'s frozen check on ECO run 12). Its port timing and scan chain 2 differ from run 10's; the chain is given under Scan. The stream inputs' worst hold at FF is +7.3 ps (``s_axis_tdata[49]``) against run 10's +7.8 ps, their worst setup at SS +173.5 ps against +161.9 ps, and the stream outputs' worst setup at SS +388.1 ps against +416.1 ps, in ECO run 12 (runs/eco1.rst).
 
 Outline
 -------
@@ -60,7 +60,7 @@ Return ring
 
 In run 10's pin order file each ``ring_out[i]`` lies at the same y and on the same layer as ``ring_in[i]``, for all 288 bits, with ``ring_in`` on the west edge and ``ring_out`` on the east edge. Engines placed in R0 at the same y, each against the east edge of its western neighbour, therefore join every ring bit by abutment, since the two pin shapes of a bit touch on the shared edge. A mirrored engine would turn its ring edges round, so every engine of the row must stand in R0. The first engine's ``ring_in`` and the last engine's ``ring_out`` are wired by the card.
 
-``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The latency is fixed and the engine never stalls the ring, so a row of 24 engines delays a word by 48 cycles. During a ring reset ``ring_out`` is zero from the second ``clk_ring`` edge after ``rst_ring_n`` falls until the first word that enters after release reaches the exit stage, and the engines east of it pass those zero words on. A word in flight is dropped whole, every change of ``ring_out`` follows a ``clk_ring`` edge, and a core reset does not disturb the ring (Cangas-CM interface, sections Ring and Resets).
+``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The latency is fixed and the engine never stalls the ring, so a row of 24 engines delays a word by 48 cycles. During a ring reset ``ring_out`` is zero for the edges that the Cangas-CM interface notes give (section Resets), and the engines east of it pass those zero words on. A word in flight is dropped whole, every change of ``ring_out`` follows a ``clk_ring`` edge, and a core reset does not disturb the ring (Cangas-CM interface, sections Ring and Resets).
 
 The ring ports are timed at 1.0 GHz against the budgets below. Delays count from the mean ``clk_ring`` arrival at the block's ring registers, and the minimum delay is 0. The card's clock distribution to neighbouring engines must stay within them.
 
@@ -124,8 +124,8 @@ Both resets are active low, asynchronous and enter through their own synchronize
 ============== ====================== ==============================================================
 Reset          Minimum length         After release
 ============== ====================== ==============================================================
-``rst_core_n`` 4 ``clk_core`` cycles  the engine leaves reset on the second ``clk_core`` edge, and ``s_axis_tready`` stays low until the memories are cleared
-``rst_ring_n`` 4 ``clk_ring`` cycles  ``ring_out`` stays zero until the first word that enters after release reaches the exit stage
+``rst_core_n`` 4 ``clk_core`` cycles  the engine leaves reset on the second ``clk_core`` edge, and the first input beat is taken at the edge that the interface notes give
+``rst_ring_n`` 4 ``clk_ring`` cycles  ``ring_out`` stays zero until the edge that the interface notes give
 ============== ====================== ==============================================================
 
 Together, each reset needs only its own minimum length. The specification sets no release order, since the two domains share no signal. The bench's ``reset_both`` run asserts both at once and releases each after its own minimum, the ring first (Cangas-CM engine specification, section Clocks, resets and modes, and Cangas-CM interface, section Resets).
@@ -135,24 +135,26 @@ Scan
 
 Ten chains of inverting scan flops (SDFH) are stitched by placement. A bit appears at ``scan_out`` after as many shift cycles as the chain is long, inverted where the length is odd.
 
-====== ========== ======= ============== =============== ==========
-Chain  Clock      Flops   Scan in        Scan out        Inverted
-====== ========== ======= ============== =============== ==========
-0      clk_core   558     ``scan_in[0]`` ``scan_out[0]`` no
-1      clk_core   559     ``scan_in[1]`` ``scan_out[1]`` yes
-2      clk_core   558     ``scan_in[2]`` ``scan_out[2]`` no
-3      clk_core   559     ``scan_in[3]`` ``scan_out[3]`` yes
-4      clk_core   559     ``scan_in[4]`` ``scan_out[4]`` yes
-5      clk_core   558     ``scan_in[5]`` ``scan_out[5]`` no
-6      clk_core   559     ``scan_in[6]`` ``scan_out[6]`` yes
-7      clk_core   559     ``scan_in[7]`` ``scan_out[7]`` yes
-8      clk_ring   288     ``scan_in[8]`` ``scan_out[8]`` no
-9      clk_ring   288     ``scan_in[9]`` ``scan_out[9]`` no
-====== ========== ======= ============== =============== ==========
+====== ========== ============ ============== ============== =============== ==========
+Chain  Clock      Flops,       Flops,         Scan in        Scan out        Inverted
+                  run 10       ECO run 12
+====== ========== ============ ============== ============== =============== ==========
+0      clk_core   558          558            ``scan_in[0]`` ``scan_out[0]`` no
+1      clk_core   559          559            ``scan_in[1]`` ``scan_out[1]`` yes
+2      clk_core   558          574            ``scan_in[2]`` ``scan_out[2]`` no
+3      clk_core   559          559            ``scan_in[3]`` ``scan_out[3]`` yes
+4      clk_core   559          559            ``scan_in[4]`` ``scan_out[4]`` yes
+5      clk_core   558          558            ``scan_in[5]`` ``scan_out[5]`` no
+6      clk_core   559          559            ``scan_in[6]`` ``scan_out[6]`` yes
+7      clk_core   559          559            ``scan_in[7]`` ``scan_out[7]`` yes
+8      clk_ring   288          288            ``scan_in[8]`` ``scan_out[8]`` no
+9      clk_ring   288          288            ``scan_in[9]`` ``scan_out[9]`` no
+All               5,045        5,061
+====== ========== ============ ============== ============== =============== ==========
 
-The chains are those of run 10 (5,045 flops), the same as run 7's and run 8's, and the scan shift simulation passed on all ten on run 10's final netlist. The reset synchronizers are not on a chain.
+Run 10's chains are the same as run 7's and run 8's, and the scan shift simulation passed on all ten on run 10's final netlist. Functional ECO 1, which release 1.1 is to hand off, stitches its 16 new ``u_stream_out.block_seq_q`` flops into chain 2 ahead of the flop ``cfg_length_m1[11]`` (ECO run 12), so a bit shifted in on ``scan_in[2]`` reaches ``scan_out[2]`` 16 cycles later than in run 10. The other chains, and chain 2 before and after the new flops, keep run 10's order, and all ten chains shifted in the own scan check on ECO run 12's layout (runs/eco1.rst). The reset synchronizers are not on a chain.
 
-Shifting runs both clocks at 10 ns (100 MHz). In the shift mode every port has 4.0 ns of input or output delay against its own clock, and ``scan_en`` has 4.0 ns maximum and 0 minimum input delay against the mean arrival of each clock, since it serves the chains of both. ``signoff`` passed the shift mode at SS, TT and FF in run 10 (setup +933.2 ps at SS, hold +7.2 ps at FF). In functional mode the block is timed with ``scan_en`` at 0, so the card must hold it low there. The SRAM enables are forced low while ``scan_en`` is high, so shifting never writes a memory.
+Shifting runs both clocks at 10 ns (100 MHz). In the shift mode every port has 4.0 ns of input or output delay against its own clock, and ``scan_en`` has 4.0 ns maximum and 0 minimum input delay against the mean arrival of each clock, since it serves the chains of both. ``signoff`` passed the shift mode at SS, TT and FF in run 10 (setup +933.2 ps at SS, hold +7.2 ps at FF) and in ECO run 12 (setup +933.2 ps at SS, hold +5.4 ps at FF, on the new hop from ``u_stream_out.block_seq_q[9]`` to the scan input of ``cfg_length_m1[11]``). In functional mode the block is timed with ``scan_en`` at 0, so the card must hold it low there. The SRAM enables are forced low while ``scan_en`` is high, so shifting never writes a memory.
 
 Power
 -----

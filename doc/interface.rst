@@ -40,9 +40,10 @@ A beat is taken on a ``clk_core`` edge with ``s_axis_tvalid`` and ``s_axis_tread
 
 - while the core reset is asserted, and until the memories are cleared after it;
 - before a header beat, until every block taken so far has sent its status packet and the memories are cleared again;
+- in the cycle after a header beat is taken;
 - while the byte buffer (16 bytes) cannot take a whole beat.
 
-The engine reads ``s_axis_tkeep`` only on the last beat of a data packet. Beats of a configuration packet after the third, beats of a data packet past the configured length, and every beat of a packet of unknown type are taken at full rate and dropped.
+The engine reads ``s_axis_tkeep`` only on the last beat of a data packet. Beats of a configuration packet after the third, beats of a data packet past the configured length, and every beat of a packet of unknown type are taken at full rate and dropped, except that the first beat wholly past the configured length can wait one cycle.
 
 Output stream
 -------------
@@ -56,7 +57,7 @@ From release 1.1, beat 0 of every status packet carries ``block_seq`` in bits 31
 Ring
 ----
 
-``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The engine reads none of the 288 bits and never stalls the ring. Under ring reset both stages clear, and ``ring_out`` is zero from the second ``clk_ring`` edge after ``rst_ring_n`` falls. Every change of ``ring_out`` follows a ``clk_ring`` edge, reset included.
+``ring_out`` equals ``ring_in`` two ``clk_ring`` cycles earlier. The engine reads none of the 288 bits and never stalls the ring. Under ring reset both stages clear, and ``ring_out`` is zero for the time given in Resets. Every change of ``ring_out`` follows a ``clk_ring`` edge, reset included.
 
 Resets
 ------
@@ -64,8 +65,8 @@ Resets
 ============ ============ ==================================================================
 Reset        Minimum      Seen at the ports
 ============ ============ ==================================================================
-rst_core_n   4 clk_core   ``s_axis_tready`` and ``m_axis_tvalid`` fall as it falls, and stay low for at least two ``clk_core`` edges after it rises and then until the memories are cleared (256 cycles). The configuration returns to its reset values and ``block_seq`` to 0. The ring is not disturbed.
-rst_ring_n   4 clk_ring   ``ring_out`` is zero from the second ``clk_ring`` edge after it falls until the first word after release reaches the exit stage. The streams are not disturbed.
+rst_core_n   4 clk_core   ``s_axis_tready`` and ``m_axis_tvalid`` fall as it falls, and stay low for at least two ``clk_core`` edges after it rises and then until the memories are cleared (256 cycles), so the first beat is taken at the 261st ``clk_core`` edge after it rises. The configuration returns to its reset values and ``block_seq`` to 0. The ring is not disturbed.
+rst_ring_n   4 clk_ring   ``ring_out`` is zero from the second ``clk_ring`` edge after it falls. From the fourth edge after it rises it carries ``ring_in`` again, starting with the word taken at the third. The streams are not disturbed.
 ============ ============ ==================================================================
 
 Registers
@@ -87,7 +88,7 @@ core reset during beat 3 of a status packet  The beat is withdrawn (``tvalid`` f
 back-pressure on beat 3 of a status packet   The packet counts only when its fourth beat is taken, and ``block_seq`` steps in the next cycle. The next block's header waits for that beat in any case, so its status carries the stepped count.
 configuration packet between blocks          It gives no status packet and leaves ``block_seq`` as it is. A packet of unknown type does the same.
 output back-pressure and a bit in flight     A bit in flight always completes. The next bit waits until the output buffer has room.
-``tlast`` and the configured length          The block ends at whichever comes first. Extra bytes are dropped to ``tlast`` (``overlong``), and an early ``tlast`` ends the block (``short``). Both are in beat 0 of the status.
+``tlast`` and the configured length          The block ends at whichever comes first. Extra bytes are dropped to ``tlast`` (``overlong``), and an early ``tlast`` ends the block (``short``). Both are in beat 0 of the status. The status packet follows the packet's ``tlast`` beat in either case.
 history read of the word being gathered      Lanes already filled in this pass come from the gathering register, the others from the memory (previous pass).
 state-map read and a pending update          The read returns the updated entry.
 weight read and a pending update             The read returns the updated weight set.

@@ -314,7 +314,7 @@ rst_ring_n   clk_ring     clears both ring stages, ``ring_out`` is zero         
 
 The core reset enters through a synchronizer whose flops clear asynchronously, so the engine enters reset at once and leaves it on the second ``clk_core`` edge after release. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the synchronized reset, so they fall as the reset is asserted and no transfer is taken by a stream port while the engine is in reset. The stream neighbours are reset with the engine.
 
-The ring reset is synchronized on both edges by two plain flops. The neighbours on the ring keep running through it, so ``ring_out`` must change only on ``clk_ring`` edges: a reset asserted asynchronously would tear a word as the neighbour captures it. ``ring_out`` is zero from the second ``clk_ring`` edge after the reset is asserted until the first word that enters after release reaches the exit stage. The minimum length covers the two synchronizer stages and both ring stages.
+The ring reset is synchronized on both edges by two plain flops. The neighbours on the ring keep running through it, so ``ring_out`` must change only on ``clk_ring`` edges: a reset asserted asynchronously would tear a word as the neighbour captures it. The edges at which ``ring_out`` becomes zero and carries ``ring_in`` again are in the interface notes (Cangas-CM interface, section Resets). The minimum length covers the two synchronizer stages and both ring stages.
 
 A reset of one domain alone leaves the other running. The first beat accepted after a core reset is taken as a header.
 
